@@ -1,0 +1,66 @@
+# ---------------------------------------------------------------
+# ijssel_hlr.toml  Sign-off configuration of the flat macro
+# ---------------------------------------------------------------
+
+include = "signoff/ijssel_hlr.limits.toml"
+design  = "design.json"
+patience = 4
+
+# axi_clk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/ijssel_hlr/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/ijssel_hlr/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/ijssel_hlr/base/6_final.gds"
+
+# ---------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ijssel_hlr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ijssel_hlr_shift.sdc"]
+
+# ---------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# ---------------------------------------------------------------
+# Clocks and crossings
+# ---------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "board resets, asserted asynchronously, synchronized in their own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the reset synchronizers"
+
+# ---------------------------------------------------------------
+# Scan inserted in the flow
+# ---------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after floorplan and chains stitched after placement"
