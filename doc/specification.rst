@@ -124,10 +124,11 @@ reset of one domain alone does.
    Reset       Minimum length   Effect
    =========== ================ ==========================================================
    rst_n       8 clk cycles     ``pix_in_ready``, ``pix_out_valid`` and ``fs_out_valid``
-                                are low from the first synchronized edge until after
-                                release. Pixels in flight are dropped. Statistics of the
-                                current frame are discarded, and no knee pass runs until
-                                one end of frame has been accepted after release. The
+                                are low from the third rising edge after ``rst_n`` falls
+                                until after release. Pixels in flight are dropped.
+                                Statistics of the current frame are discarded, and no
+                                knee pass runs at the end of the first frame after
+                                release. The
                                 upsampler returns to the full-scale knee (section 4.4).
                                 Registers return to their reset values. SRAM contents are
                                 kept. An AXI access to any register or curve while the
@@ -143,8 +144,12 @@ reset of one domain alone does.
 
 After release, ``pix_in_ready`` rises no earlier than the fourth rising edge of
 ``clk`` after ``rst_n`` rises, and ``s_axi_awready`` and ``s_axi_arready`` rise no
-earlier than the fourth rising edge of ``axi_clk`` after ``axi_rst_n`` rises.
-Both resets may be asserted together, in any order.
+earlier than the fourth rising edge of ``axi_clk`` after ``axi_rst_n`` rises. An
+AXI access accepted from the fourth rising edge of ``axi_clk`` after ``rst_n``
+rises is served normally, and one accepted earlier may get SLVERR or be served.
+A curve write that was in flight when the core reset asserted leaves its word
+with either the old or the new value. Both resets may be asserted together, in
+any order.
 
 3.3 Modes
 ---------
@@ -468,28 +473,28 @@ first.
 
 .. table:: Register map
 
-   ============== ================ ===== ============ ==============================
-   Address        Name             Access Reset       Function
-   ============== ================ ===== ============ ==============================
-   0x0000         ID               RO    0x484C5208   0x484C52 and BISECT_STEPS
-   0x0004         CTRL             RW    0x00000001   Bit 0 PASS_EN
-   0x0008         STATUS           RO/W1C 0x00000000  Bit 0 GEOM_ERR (W1C),
-                                                      bit 1 PASS_BUSY, bit 2 PASS_DONE
-   0x000C         FRAME_SIZE       RO    0x00000000   Width [10:0], height [26:16]
-                                                      of the last frame
-   0x0010         KNEE_RATIO       RW    0x0000C000   u16, 16 fraction bits
-   0x0014         KNEE_MIN         RW    0x00004000   u16
-   0x0018         BLEND            RW    0x00004000   u16, 16 fraction bits
-   0x001C         SMOOTH           RW    0x00004000   u16, 16 fraction bits
-   0x0020         LIMIT_R          RW    0xFFFF0000   LO_R [15:0], HI_R [31:16]
-   0x0024         LIMIT_G          RW    0xFFFF0000   LO_G [15:0], HI_G [31:16]
-   0x0028         LIMIT_B          RW    0xFFFF0000   LO_B [15:0], HI_B [31:16]
-   0x002C         FRAME_COUNT      RO    0x00000000   Frames ended since reset, u32
-   0x1000-0x13FC  ROLLOFF_CURVE    RW    unknown      256 words {LEVEL, CFAC}
-   0x2000-0x23FC  ENC_CURVE_R      RW    unknown      256 words {BASE, SLOPE}
-   0x3000-0x33FC  ENC_CURVE_G      RW    unknown      256 words {BASE, SLOPE}
-   0x4000-0x43FC  ENC_CURVE_B      RW    unknown      256 words {BASE, SLOPE}
-   ============== ================ ===== ============ ==============================
+   ============== ================ ====== ============ ================================
+   Address        Name             Access Reset        Function
+   ============== ================ ====== ============ ================================
+   0x0000         ID               RO     0x484C5208   0x484C52 and BISECT_STEPS
+   0x0004         CTRL             RW     0x00000001   Bit 0 PASS_EN
+   0x0008         STATUS           RO/W1C 0x00000000   Bit 0 GEOM_ERR (W1C),
+                                                       bit 1 PASS_BUSY, bit 2 PASS_DONE
+   0x000C         FRAME_SIZE       RO     0x00000000   Width [10:0], height [26:16]
+                                                       of the last frame
+   0x0010         KNEE_RATIO       RW     0x0000C000   u16, 16 fraction bits
+   0x0014         KNEE_MIN         RW     0x00004000   u16
+   0x0018         BLEND            RW     0x00004000   u16, 16 fraction bits
+   0x001C         SMOOTH           RW     0x00004000   u16, 16 fraction bits
+   0x0020         LIMIT_R          RW     0xFFFF0000   LO_R [15:0], HI_R [31:16]
+   0x0024         LIMIT_G          RW     0xFFFF0000   LO_G [15:0], HI_G [31:16]
+   0x0028         LIMIT_B          RW     0xFFFF0000   LO_B [15:0], HI_B [31:16]
+   0x002C         FRAME_COUNT      RO     0x00000000   Frames ended since reset, u32
+   0x1000-0x13FC  ROLLOFF_CURVE    RW     unknown      256 words {LEVEL, CFAC}
+   0x2000-0x23FC  ENC_CURVE_R      RW     unknown      256 words {BASE, SLOPE}
+   0x3000-0x33FC  ENC_CURVE_G      RW     unknown      256 words {BASE, SLOPE}
+   0x4000-0x43FC  ENC_CURVE_B      RW     unknown      256 words {BASE, SLOPE}
+   ============== ================ ====== ============ ================================
 
 Unused register bits read zero and ignore writes. ``PASS_DONE`` is set when a
 pass completes and stays set until reset. ``PASS_BUSY`` is high from the end of
