@@ -239,8 +239,8 @@ least one end of frame was accepted between the last core reset and the
 first pixel of the frame. It works on the frame's finished bank while the
 next frame is held at the input.
 
-The pass reduces the 64 x 64 maxima to two coarser levels. A 128 x 128
-region (p, q) takes the maximum over the 64 x 64 regions i in {2p, 2p+1} and
+The pass reduces the 64 x 64 maxima to two coarser levels, taking the
+maxima of Y and of M separately. A 128 x 128 region (p, q) takes the maximum over the 64 x 64 regions i in {2p, 2p+1} and
 j in {2q, 2q+1} that exist. A 256 x 256 region takes the maximum over the
 64 x 64 regions i in {4P .. 4P+3} and j in {4Q .. 4Q+3} that exist. The
 grid has ``nx = ceil(W / 128)`` columns and ``ny = ceil(H / 128)`` rows, at
@@ -277,8 +277,8 @@ The gain maps the region's headroom above the knee onto the rolloff curve.
 
 .. code-block:: text
 
-   H  = min(65535, Yb + (Mb >> 1))                               u16
-   D  = H - K
+   Pk = min(65535, Yb + (Mb >> 1))                               u16
+   D  = Pk - K
    G  = 65535                                     when D <= 0
    G  = min(65535, floor((2**29 + D) / (2 * D)))  when D > 0      u16, 12 fraction bits
 
@@ -366,7 +366,10 @@ The search takes one step a cycle.
    step i (1 .. F):   when m < 2**F and feasible(m + 2**(F-i)), m = m + 2**(F-i)
 
 The result is (Y', Co_m, Cg_m) for the final m. When no candidate is
-feasible, m = 0 and the chroma is removed. ``BISECT_STEPS`` is 8, so s has a
+feasible, m = 0 and the chroma is removed. The search assumes that m = 0 is
+feasible, which holds when Y' lies within every channel's limits. Otherwise
+the procedure as written decides, and it may return 0 where a larger m would
+pass. ``BISECT_STEPS`` is 8, so s has a
 resolution of 1/128.
 
 4.8 Inverse transform and encoder
@@ -496,7 +499,8 @@ first.
    0x4000-0x43FC  ENC_CURVE_B      RW     unknown      256 words {BASE, SLOPE}
    ============== ================ ====== ============ ================================
 
-Unused register bits read zero and ignore writes. ``PASS_DONE`` is set when a
+Unused register bits read zero and ignore writes. A write to a read-only
+register completes with OKAY and changes nothing. ``PASS_DONE`` is set when a
 pass completes and stays set until reset. ``PASS_BUSY`` is high from the end of
 a frame whose pass will run until the pass ends. ``FRAME_SIZE`` and
 ``FRAME_COUNT`` change when a pixel with ``pix_in_eof`` leaves the statistics
@@ -516,8 +520,12 @@ without ``pix_in_eol``, has a geometry error. Its pixels pass the pipeline as
 usual, ``STATUS.GEOM_ERR`` is set, its statistics are not written after the
 error is seen, and no knee pass runs at its end, so the knee table and grid
 stay as they were. Positions beyond x = 1919 or y = 1087 are taken as 1919
-and 1087. A missing end of frame never stalls the block, because the input
-is held only after an accepted ``pix_in_eof``.
+and 1087. The position x restarts at every end of line, also in a frame with
+an error. When no end of line comes before the end of frame, W is the length
+of the last line. ``FRAME_SIZE`` is updated for every frame, with each field
+saturated at 2047. The bank alternates at every frame, also after an error.
+A missing end of frame never stalls the block, because the input is held
+only after an accepted ``pix_in_eof``.
 
 9. Pass-through
 ===============
