@@ -354,6 +354,17 @@ CASES = {
 # ---------------------------------------------------------------
 
 
+def package_bisect_steps():
+    """BISECT_STEPS as the RTL package sets it."""
+    path = os.path.join(REPOSITORY, "rtl", "hlr_pkg.sv")
+    with open(path) as package:
+        for line in package:
+            words = line.replace(";", " ").split()
+            if "BISECT_STEPS" in words and "=" in words:
+                return int(words[words.index("=") + 1])
+    raise SystemExit(f"no BISECT_STEPS in {path}")
+
+
 def run_case(writes, frames, bisect_steps=8):
     """Stream a case through a fresh model; returns the model and the knee state seen by each frame."""
     model = HlrModel(bisect_steps)
@@ -503,7 +514,7 @@ def main():
     grand_total = 0
     for name in options.cases:
         writes, frames = CASES[name]()
-        model, seen = run_case(writes, frames)
+        model, seen = run_case(writes, frames, package_bisect_steps())
         write_case(os.path.join(options.out, name), writes, frames, model)
         lines, total, step_outcomes = summary(name, model)
         check_purpose(name, model, total, step_outcomes)
