@@ -7,6 +7,7 @@ module hlr_rolloff (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        advance,
+  input  logic        p4_valid,
   input  logic [15:0] p2_y,
   input  logic [16:0] p2_co,
   input  logic [16:0] p2_cg,
@@ -169,8 +170,8 @@ module hlr_rolloff (
   // Curve SRAM and AXI curve port
   // ---------------------------------------------------------------
 
-  // A pixel read is issued in every advancing cycle. An AXI access takes a
-  // cycle without one, one access at a time.
+  // A pixel read is issued in every advancing cycle that holds a pixel.
+  // An AXI access takes a cycle without one, one access at a time.
   logic        read_pending;
   logic        axi_wait;
   logic        sram_select;
@@ -178,10 +179,12 @@ module hlr_rolloff (
   logic [7:0]  sram_address;
   logic [31:0] sram_data;
 
+  logic pixel_read;
+  assign pixel_read   = advance & p4_valid;
   assign axi_wait     = curve_req & ~curve_ack & ~read_pending;
-  assign sram_select  = advance | axi_wait;
-  assign sram_write   = ~advance & axi_wait & curve_write;
-  assign sram_address = advance ? address : curve_address;
+  assign sram_select  = pixel_read | axi_wait;
+  assign sram_write   = ~pixel_read & axi_wait & curve_write;
+  assign sram_address = pixel_read ? address : curve_address;
 
   hlr_sram_256x32 u_curve (
     .clk          (clk),
@@ -204,9 +207,9 @@ module hlr_rolloff (
       read_pending    <= 1'b0;
       curve_ack       <= 1'b0;
     end else begin
-      pixel_read_last <= advance;
-      read_pending    <= ~advance & axi_wait & ~curve_write;
-      curve_ack       <= (~advance & axi_wait & curve_write) | (read_pending & curve_req);
+      pixel_read_last <= pixel_read;
+      read_pending    <= ~pixel_read & axi_wait & ~curve_write;
+      curve_ack       <= (~pixel_read & axi_wait & curve_write) | (read_pending & curve_req);
     end
   end
 
