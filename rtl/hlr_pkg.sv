@@ -5,7 +5,7 @@
 package hlr_pkg;
 
   // Bisection depth, 6 to 10 accepted
-  localparam int BISECT_STEPS = 8;
+  localparam int BISECT_STEPS = 6;
 
   // Pipeline latency in core cycles, accept to transfer
   localparam int LATENCY = 16 + BISECT_STEPS;
