@@ -450,7 +450,13 @@ module hlr_bisect (
       assign cand_co_m = final_cand_co;
       assign cand_cg_m = final_cand_cg;
 
-      logic clk_out;
+      logic        clk_out;
+      logic        clk_out_cg;
+      logic        take_q;
+      logic [16:0] result_acc_co;
+      logic [16:0] result_acc_cg;
+      logic [16:0] result_cand_co;
+      logic [16:0] result_cand_cg;
 
       hlr_clock_gate u_gate_out (
         .clk         (clk),
@@ -459,18 +465,43 @@ module hlr_bisect (
         .gated_clk   (clk_out)
       );
 
-      // Result, Co_m and Cg_m of the final m
+      hlr_clock_gate u_gate_out_cg (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (clk_out_cg)
+      );
+
+      // The last decision is registered with both of its outcomes, and the
+      // select follows the register. The decision's fan-out to 34 result
+      // bits missed the clock when the select stood ahead of the register.
       always_ff @(posedge clk_out or negedge rst_n) begin
         if (!rst_n) begin
-          pb_y  <= '0;
-          pb_co <= '0;
-          pb_cg <= '0;
+          pb_y           <= '0;
+          take_q         <= 1'b0;
+          result_acc_co  <= '0;
+          result_cand_co <= '0;
         end else begin
-          pb_y  <= y;
-          pb_co <= take ? final_cand_co : final_acc_co;
-          pb_cg <= take ? final_cand_cg : final_acc_cg;
+          pb_y           <= y;
+          take_q         <= take;
+          result_acc_co  <= final_acc_co;
+          result_cand_co <= final_cand_co;
         end
       end
+
+      always_ff @(posedge clk_out_cg or negedge rst_n) begin
+        if (!rst_n) begin
+          result_acc_cg  <= '0;
+          result_cand_cg <= '0;
+        end else begin
+          result_acc_cg  <= final_acc_cg;
+          result_cand_cg <= final_cand_cg;
+        end
+      end
+
+      // Result, Co_m and Cg_m of the final m
+      assign pb_co = take_q ? result_cand_co : result_acc_co;
+      assign pb_cg = take_q ? result_cand_cg : result_acc_cg;
 
     end
 
