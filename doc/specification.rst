@@ -525,7 +525,10 @@ an error. When no end of line comes before the end of frame, W is the length
 of the last line. ``FRAME_SIZE`` is updated for every frame, with each field
 saturated at 2047. The bank alternates at every frame, also after an error.
 A missing end of frame never stalls the block, because the input is held
-only after an accepted ``pix_in_eof``.
+only after an accepted ``pix_in_eof``. In a frame with an error, the knee and gain of
+the line that follows a line shorter than 28 pixels are not defined, because
+the upsampler's prefetch of that line's first table columns takes 28
+cycles.
 
 9. Pass-through
 ===============

@@ -57,8 +57,8 @@ module hlr_knee (
   logic [4:0]  rows_fine;
   logic [3:0]  columns;
   logic [3:0]  rows;
-  logic [2:0]  regions_x;
-  logic [2:0]  regions_y;
+  logic [3:0]  regions_x;
+  logic [3:0]  regions_y;
   logic [4:0]  columns_fine_next;
   logic [4:0]  rows_fine_next;
   logic [3:0]  columns_next;
@@ -97,8 +97,8 @@ module hlr_knee (
       rows_fine    <= rows_fine_next;
       columns      <= columns_next;
       rows         <= rows_next;
-      regions_x    <= 3'((columns_next + 4'd1) >> 1);
-      regions_y    <= 3'((rows_next + 4'd1) >> 1);
+      regions_x    <= 4'((5'(columns_next) + 5'd1) >> 1);
+      regions_y    <= 4'((5'(rows_next) + 5'd1) >> 1);
       load_all     <= ~table_valid | (columns_next != grid_columns) | (rows_next != grid_rows);
       ratio_held   <= knee_ratio;
       minimum_held <= knee_min;
@@ -126,35 +126,35 @@ module hlr_knee (
   logic        divider_busy;
   logic        divider_done;
   logic        divider_start;
+  logic        child_leave;
+  logic        child_advance;
 
   assign child_column = {region_x, child[0]};
   assign child_row    = {region_y, child[1]};
   assign child_exists = (child_column < columns) & (child_row < rows);
   assign last_child   = child == 2'd3;
-  assign last_region  = (3'(region_x + 3'd1) == regions_x) & (3'(region_y + 3'd1) == regions_y);
+  assign last_region  = (4'(region_x) + 4'd1 == regions_x) & (4'(region_y) + 4'd1 == regions_y);
 
-  // A child leaves step 0 only when no gain write takes the table port
-  logic child_leave;
-  logic child_advance;
-
+  // A missing child is skipped in one cycle. A present one leaves step 23
+  // when the divider takes its headroom.
   assign child_leave   = (step == 5'd0) & ~child_exists;
   assign child_advance = child_leave | ((step == 5'd23) & ~divider_busy);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= PASS_IDLE;
-      region_x    <= '0;
-      region_y    <= '0;
-      read_step   <= '0;
-      child       <= '0;
-      step        <= '0;
-      pass_busy   <= 1'b0;
-      pass_done   <= 1'b0;
-      pass_ran    <= 1'b0;
-      table_valid <= 1'b0;
+      state        <= PASS_IDLE;
+      region_x     <= '0;
+      region_y     <= '0;
+      read_step    <= '0;
+      child        <= '0;
+      step         <= '0;
+      pass_busy    <= 1'b0;
+      pass_done    <= 1'b0;
+      pass_ran     <= 1'b0;
+      table_valid  <= 1'b0;
       grid_columns <= 4'd1;
       grid_rows    <= 4'd1;
-      fetch_start <= 1'b0;
+      fetch_start  <= 1'b0;
     end else begin
       fetch_start <= 1'b0;
       case (state)
@@ -192,7 +192,7 @@ module hlr_knee (
             end else if (last_child) begin
               read_step <= '0;
               state     <= PASS_READ;
-              if (3'(region_x + 3'd1) == regions_x) begin
+              if (4'(region_x) + 4'd1 == regions_x) begin
                 region_x <= '0;
                 region_y <= region_y + 3'd1;
               end else begin
@@ -384,12 +384,15 @@ module hlr_knee (
 
   assign own_y           = child_y[child];
   assign own_m           = child_m[child];
+  // The capture register keeps the state read in step 0 up to step 22,
+  // because the upsampler reads nothing while a pass runs.
   assign state_old       = table_read_data[31:0];
   assign product_rounded = product_high[15:0] + 16'(product_low[15]);
   assign blend_m         = own_m + product_rounded;
   assign headroom_sum    = 17'(blend_y) + 17'(blend_m >> 1);
 
-  // Multiplier operands by step
+  // Multiplier operands by step. Steps 1, 6, 11 and 17 start a product
+  // that is ready five cycles later.
   always_comb begin
     multiply_start = 1'b0;
     multiply_x     = 33'sd0;
@@ -453,9 +456,9 @@ module hlr_knee (
     end
   end
 
-  // Gain division, overlapped with the next region's multiplies. The
-  // next region reaches step 22 no earlier than 17 cycles after this
-  // start, so state_new still holds this region's state at the write.
+  // Gain division, overlapped with the next child's multiplies. The next
+  // child reaches step 22 no earlier than 17 cycles after this start, so
+  // state_new still holds this child's state when the divider writes.
   assign difference    = 17'({1'b0, headroom} - {1'b0, knee});
   assign divider_start = (state == PASS_CHILD) & (step == 5'd23) & ~divider_busy;
 
@@ -491,6 +494,9 @@ module hlr_knee (
   logic [7:0]  table_port_address;
   logic [47:0] table_macro_data;
 
+  // The single port needs no arbitration. The upsampler issues no read
+  // from the end of a frame until fetch_start, and the pass accesses the
+  // table only between those two events.
   assign table_write_now   = divider_done;
   assign pass_table_read   = (state == PASS_CHILD) & (step == 5'd0) & child_exists & ~load_all & ~table_write_now;
   assign table_select      = table_write_now | pass_table_read | table_read;

@@ -385,7 +385,7 @@ module hlr_upsampler
     assign doubled[c] = {total[c][21:0], 1'b0};
   end
 
-  // Results
+  // Columns 0 and 1 of the next line, column c1 of the next segment
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_first[0]  <= FULL_KNEE;
