@@ -1,0 +1,48 @@
+# ---------------------------------------------------------------
+# Makefile  Build, test and sign-off entry points
+# ---------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/ijssel_hlr.toml
+PYTHON         ?= python3
+FLOW_CORES     ?= 8
+export FLOW_CORES
+export TMPDIR ?= /tmp
+
+include flow/flow.mk
+
+.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan signoff
+
+ci:
+	bash scripts/ci.sh
+
+# ---------------------------------------------------------------
+# Reference model and cases
+# ---------------------------------------------------------------
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+# The committed cases must equal what the generator writes now
+check-cases: cases
+	git diff --exit-code --stat -- tests/cases
+
+# ---------------------------------------------------------------
+# Bench and sign-off
+# ---------------------------------------------------------------
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+bench-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(FLOW_CORES) --out build/signoff/ci
+
+early: global_place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check-floorplan: check_floorplan
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)

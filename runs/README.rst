@@ -1,0 +1,41 @@
+.. ---------------------------------------------------------------
+.. README.rst  Table of flow runs
+.. ---------------------------------------------------------------
+
+=================
+ijssel-hlr Runs
+=================
+
+1. Run table
+============
+
+Each run below was made by the project flow (``make global_place`` or
+``make gds`` with ``FLOW_CORES`` pinned) from the commit named. Timing is at
+the slow corner (1.08 V, 125 C) with 5% derates and the specified
+uncertainty. Before the clock tree the clocks are ideal. Hold before the
+clock tree and its repair is not meaningful and is not listed. Area is the
+synthesized cell area including the seven SRAMs (0.428 mm2).
+
+.. table:: Runs
+
+   ========== ========= ============ ========== ========= ========= ========== ========= ============
+   Run        Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns) Overflow   DRC       Area (mm2)
+   ========== ========= ============ ========== ========= ========= ========== ========= ============
+   synth-1    4fe39a6   synthesis    n/a        n/a       n/a       n/a        n/a       1.100
+   place-1    4fe39a6   global place +0.134     0.000     n/a       n/a        n/a       1.100
+   place-2    a239beb   global place -0.464     -4.995    n/a       n/a        n/a       1.039
+   route-1    a239beb   detail route -0.07 (1)  -0.49 (1) not read  0          0 (2)     1.039
+   place-3    451ba92   global place +0.106     0.000     n/a       n/a        n/a       1.039
+   ========== ========= ============ ========== ========= ========= ========== ========= ============
+
+(1) At global route after the flow's repair, with estimated parasitics.
+(2) The detailed router's own count (DRT-0199). Neither sign-off DRC nor
+extracted timing has been run on route-1. Its RTL is commit a239beb with
+interim edits to ``hlr_knee.sv`` that were committed later in 451ba92.
+
+2. Records
+==========
+
+The runs that decided something have records beside this table:
+``synth-1.rst`` (cell count and the bisection depth), ``place-2.rst`` (the
+last bisection step) and ``route-1.rst`` (the first trial route).
