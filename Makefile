@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 
-.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan signoff
+.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan signoff reset-xcheck reset-xcheck-bad
 
 ci:
 	bash scripts/ci.sh
@@ -46,3 +46,13 @@ check-floorplan: check_floorplan
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+
+# ---------------------------------------------------------------
+# Project checks beside sign-off
+# ---------------------------------------------------------------
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh
+
+reset-xcheck-bad:
+	bash scripts/reset_xcheck_bad.sh

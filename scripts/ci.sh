@@ -27,6 +27,8 @@ step() {
 step model        make model-test
 step cases        make check-cases
 step signoff      make bench-mutants
+step xcheck       make reset-xcheck
+step xcheck_bad   make reset-xcheck-bad
 step place        make global_place
 step early        make early
 step floorplan    make check-floorplan
