@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 
-.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan signoff reset-xcheck reset-xcheck-bad
+.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan check-floorplan-bad signoff reset-xcheck reset-xcheck-bad
 
 ci:
 	bash scripts/ci.sh
@@ -43,6 +43,8 @@ early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 check-floorplan: check_floorplan
+
+check-floorplan-bad: check_floorplan_bad
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)

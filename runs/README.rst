@@ -26,16 +26,23 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    place-2    a239beb   global place -0.464     -4.995    n/a       n/a        n/a       1.039
    route-1    a239beb   detail route -0.07 (1)  -0.49 (1) not read  0          0 (2)     1.039
    place-3    451ba92   global place +0.106     0.000     n/a       n/a        n/a       1.039
+   route-2    451ba92   finish (GDS) -0.06 (3)  -0.09 (3) met (3)   0          0 (2)     1.039
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
-(1) At global route after the flow's repair, with estimated parasitics.
-(2) The detailed router's own count (DRT-0199). Neither sign-off DRC nor
-extracted timing has been run on route-1. Its RTL is commit a239beb with
-interim edits to ``hlr_knee.sv`` that were committed later in 451ba92.
+Note (1): at global route after the flow's repair, with estimated parasitics.
+
+Note (2): the detailed router's own count (DRT-0199). Neither sign-off DRC nor
+sign-off timing has been run on route-1 or route-2. The RTL of route-1 is
+commit a239beb with interim edits to ``hlr_knee.sv`` that were committed
+later in 451ba92.
+
+Note (3): the flow's finishing report, with its own extraction, and its hold
+violation count over both corners.
 
 2. Records
 ==========
 
 The runs that decided something have records beside this table:
 ``synth-1.rst`` (cell count and the bisection depth), ``place-2.rst`` (the
-last bisection step) and ``route-1.rst`` (the first trial route).
+last bisection step), ``route-1.rst`` (the first trial route) and
+``route-2.rst`` (the first full run to GDS).

@@ -20,11 +20,11 @@ gds   = "build/flow/results/ihp-sg13g2/ijssel_hlr/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ijssel_hlr_func.sdc"]
+sdc  = ["constraints/ijssel_hlr_func.sdc", "constraints/ijssel_hlr_scan.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ijssel_hlr_shift.sdc"]
+sdc  = ["constraints/ijssel_hlr_shift.sdc", "constraints/ijssel_hlr_scan.sdc"]
 
 # ---------------------------------------------------------------
 # Macros

@@ -18,15 +18,17 @@ the frame-store pass-through at mid-width, and the pins on their sides.
 ## Status
 
 The design is **not signed off**. No full `signoff run` has been made yet, so
-the layout checks, extracted timing at both corners, power, IR drop, DRC and
+the layout checks, sign-off timing at both corners, power, IR drop, DRC and
 LVS are still open, and so are the clock tree targets, the stall path report
-and the project's scan and reset scripts. RTL freeze has not been declared.
+and the project's scan shift simulation. A first run of the flow to GDS
+(route-2) exists, judged only by the flow's own reports. RTL freeze has not
+been declared.
 The figures below come from commit 451ba92 unless a run names another.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.333 ns | WNS +0.106 ns, TNS 0 at global placement, ideal clocks | run place-3 |
-| Core clock, hold at fast corner | met | not measured | |
+| Core clock, setup at slow corner | 8.333 ns | WNS +0.106 ns, TNS 0 at global placement, ideal clocks; WNS -0.06 ns, TNS -0.09 ns after routing in the flow's own report (not sign-off) | runs place-3, route-2 |
+| Core clock, hold at fast corner | met | no violation in the flow's own report after routing (not sign-off) | run route-2 |
 | AXI clock, setup at slow corner | 16.667 ns | worst slack +3.16 ns at global placement | run place-3 |
 | Throughput | 1 pixel per cycle | 1.0 (`bench_pixels_per_cycle`) | `make bench` |
 | Pixel latency | at most 22 + BISECT_STEPS = 28 cycles | 22, constant | `make bench` |
@@ -34,7 +36,7 @@ The figures below come from commit 451ba92 unless a run names another.
 | Cells | ceiling 60,000, planned 30,000 | 45,209 after synthesis (36,269 without buffers) | run place-3 |
 | Utilization at start of placement | 53% | 53.0% | run place-3 |
 | Outline | rectangle, 1.3:1 | core 1591.7 x 1224.7 um (1.30) | run place-3 |
-| Routing | Metal1 to Metal5 signals, clean | 0 router violations, no global-route overflow | run route-1 (commit a239beb) |
+| Routing | Metal1 to Metal5 signals, clean | 0 router violations, no global-route overflow, GDS written | run route-2 |
 | Static IR drop | 3% per rail | not measured | |
 | Stall paths at both corners | positive slack, no exception | not measured | |
 | Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL | `make bench`, run `test=backpressure,seed=1` |
