@@ -341,12 +341,54 @@ def case_darkbright():
     return writes, [flagged(rows) for rows in darkbright_frames(rng)]
 
 
+# ---------------------------------------------------------------
+# Case wide
+# ---------------------------------------------------------------
+
+# Saturated blue has Y' below LO_B and B above HI_B at full chroma, so only
+# a partial scale is feasible.
+WIDE_BLUE = (0, 0, 65535)
+WIDE_WIDTH = 640
+
+
+def wide_frame(rng, number, width):
+    def pixel_of(x, y):
+        if x % 37 == 5 and y % 9 == 4:
+            return WIDE_BLUE
+        level = 4000 + 52000 * (x / (WIDE_WIDTH - 1)) ** 2
+        intensity = level * (0.6 + 0.4 * rng.random())
+        return colour(intensity, 0.3 * min(intensity, 30000), 0.01 * x + 0.05 * y + number)
+
+    return raster(width, 64, pixel_of)
+
+
+def case_wide():
+    rng = random.Random(3006)
+    curves = [encoder_curve(log_code(256, 62000, 1500)),
+              encoder_curve(log_code(256, 62000, 1500)),
+              encoder_curve(log_code(20000, 60000, 1500))]
+    registers = {
+        hlr_model.CTRL:       1,
+        hlr_model.KNEE_RATIO: 0xB333,
+        hlr_model.KNEE_MIN:   0x2000,
+        hlr_model.BLEND:      0x2000,
+        hlr_model.SMOOTH:     0x8000,
+        hlr_model.LIMIT_R:    limit(256, 62000),
+        hlr_model.LIMIT_G:    limit(256, 62000),
+        hlr_model.LIMIT_B:    limit(20000, 60000),
+    }
+    writes = setup_writes(rolloff_curve(0.55, 1.6, 1.0, 0.5, 1.4), *curves, registers)
+    widths = (64, WIDE_WIDTH, WIDE_WIDTH)
+    return writes, [flagged(wide_frame(rng, n, w)) for n, w in enumerate(widths)]
+
+
 CASES = {
     "frames3":    case_frames3,
     "encoder":    case_encoder,
     "gamut":      case_gamut,
     "geometry":   case_geometry,
     "darkbright": case_darkbright,
+    "wide":       case_wide,
 }
 
 # ---------------------------------------------------------------
@@ -433,6 +475,23 @@ def gamut_check(model, seen):
     return lines
 
 
+def wide_check(model, seen):
+    """Far segments of the wide frame must see their own columns, and blue a partial scale."""
+    full = 1 << (model.bisect_steps - 1)
+    limits = model.limits()
+    path = pixel_path(*WIDE_BLUE, hlr_model.FULL_SCALE_KNEE, hlr_model.UNITY_GAIN, model.curves[0],
+                      model.curves[1:], limits, model.bisect_steps)
+    lines = ["blue in frame 0: Y' %d below LO_B %d, m %d/%d" % (path["y_roll"], limits[2][0], path["m"], full)]
+    if not (path["y_roll"] < limits[2][0] - 2 and 0 < path["m"] < full):
+        raise AssertionError("wide blue pixel check failed: " + lines[-1])
+    table, grid = seen[2]
+    knees = [upsample(table, grid, x, 32)[0] for x in range(0, WIDE_WIDTH, 64)]
+    lines.append("frame 2 grid %s, knee every 64 pixels %s" % (grid, knees))
+    if grid != (WIDE_WIDTH // 128, 1) or len(set(knees[3:])) < 6:
+        raise AssertionError("wide frame knee check failed: " + lines[-1])
+    return lines
+
+
 def summary(name, model):
     total = Counter()
     for frame in model.frames:
@@ -497,6 +556,9 @@ def check_purpose(name, model, total, step_outcomes):
                   total["pass_parent_differs"] > 0, total["roll_chroma_sat"] > 0,
                   total["enc_negative_slope"] and total["enc_sat_low"] and total["enc_sat_high"],
                   step_outcomes == outcomes]
+    elif name == "wide":
+        checks = [not frames[0].pass_ran, frames[1].pass_ran, frames[2].used_grid == (WIDE_WIDTH // 128, 1),
+                  frames[2].coverage["roll_active"] > 1000, frames[0].coverage["bis_partial"] > 0]
     elif name == "darkbright":
         checks = [frames[1].pass_loaded, frames[2].pass_ran and not frames[2].pass_loaded,
                   frames[3].coverage["roll_scaled_sat"] > 0,
@@ -520,6 +582,8 @@ def main():
         check_purpose(name, model, total, step_outcomes)
         if name == "gamut":
             lines.extend("  " + line for line in gamut_check(model, seen))
+        if name == "wide":
+            lines.extend("  " + line for line in wide_check(model, seen))
         print("\n".join(lines))
         grand_total += total["pixels"]
     print("input pixels over all cases: %d" % grand_total)
