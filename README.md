@@ -40,7 +40,7 @@ The figures below come from commit 451ba92 unless a run names another.
 | Static IR drop | 3% per rail | not measured | |
 | Stall paths at both corners | positive slack, no exception | not measured | |
 | Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL | `make bench`, run `test=backpressure,seed=1` |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 12 of 20 (commit a239beb) | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | `signoff run --only mutants`, runs/mutants-1.rst |
 
 `runs/README.rst` has the table of runs and the records of the runs that
 decided something.
