@@ -1,0 +1,93 @@
+# ---------------------------------------------------------------
+# flow.mk  Physical flow stages of ijssel_hlr through ORFS
+# ---------------------------------------------------------------
+
+FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD  ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES  ?= 4
+FLOW_PYTHON ?= python3
+
+FLOW_RESULTS = $(FLOW_BUILD)/results
+FLOW_PLAN    = $(FLOW_BUILD)/plan
+FLOW_LEFS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+               $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+               $(foreach size,512x32 256x48 256x32,\
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+       NUM_CORES=$(FLOW_CORES) \
+       HLR_BUILD=$(FLOW_BUILD) \
+       WORK_HOME=$(FLOW_BUILD) \
+       RESULTS_DIR=$(FLOW_RESULTS) \
+       LOG_DIR=$(FLOW_BUILD)/logs \
+       REPORTS_DIR=$(FLOW_BUILD)/reports \
+       OBJECTS_DIR=$(FLOW_BUILD)/objects
+
+export TMPDIR ?= /tmp
+
+.PHONY: synth floorplan global_place place cts route final gds check_floorplan check_floorplan_bad
+
+# ---------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+# ---------------------------------------------------------------
+# Floorplan, macros, pins, grid and scan flip-flops
+# ---------------------------------------------------------------
+
+# A constraint that matches nothing stops the flow, as reading the SDC
+# only warns. The outline follows the netlist, and a changed plan makes
+# every later stage stale, which ORFS does not see, so its results go.
+floorplan: synth
+	@if grep "WARNING STA-" $(FLOW_BUILD)/logs/1_synth.log; then \
+	  echo "flow.mk: the constraints name objects that the netlist lacks"; false; fi
+	$(FLOW_PYTHON) $(FLOW_ROOT)/flow/floorplan.py \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --plan $(FLOW_PLAN)
+	if [ -f $(FLOW_RESULTS)/2_1_floorplan.odb ] && \
+	   [ $(FLOW_PLAN)/plan.tcl -nt $(FLOW_RESULTS)/2_1_floorplan.odb ]; then \
+	  $(ORFS) clean_floorplan clean_place clean_cts clean_route clean_finish; \
+	fi
+	$(ORFS) floorplan
+
+# ---------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------
+
+# Global placement alone, as CI runs it, with its picture
+global_place: floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	HLR_DEF=$(FLOW_RESULTS)/3_3_place_gp.def HLR_PICTURE=$(FLOW_BUILD)/ijssel_hlr_placed.png \
+	HLR_LEFS="$(FLOW_LEFS)" klayout -zz -r $(FLOW_ROOT)/flow/picture.py
+
+place: global_place
+	$(ORFS) place
+
+CHECK_FLOORPLAN = openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
+                  --start $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check_floorplan: global_place
+	$(CHECK_FLOORPLAN) --config $(FLOW_ROOT)/flow/config.mk
+
+# The check must refuse settings that let signals onto TopMetal2.
+check_floorplan_bad: global_place
+	! $(CHECK_FLOORPLAN) --config $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk
+
+# ---------------------------------------------------------------
+# Clock tree, routing and finishing
+# ---------------------------------------------------------------
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+gds: final
+	$(ORFS) gds
