@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 
-.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan check-floorplan-bad signoff reset-xcheck reset-xcheck-bad
+.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan check-floorplan-bad signoff reset-xcheck reset-xcheck-bad stall-paths stall-paths-bad
 
 ci:
 	bash scripts/ci.sh
@@ -58,3 +58,10 @@ reset-xcheck:
 
 reset-xcheck-bad:
 	bash scripts/reset_xcheck_bad.sh
+
+stall-paths:
+	bash scripts/stall_paths.sh $(FLOW_RESULTS)
+
+# The report must fail with a core clock that no stall path can meet
+stall-paths-bad:
+	! bash scripts/stall_paths.sh $(FLOW_RESULTS) tests/cases/stall_bad/short_period.sdc

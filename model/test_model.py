@@ -357,7 +357,7 @@ def test_committed_cases_match_generator():
     for name, build in mc.CASES.items():
         folder = os.path.join(mc.REPOSITORY, "tests", "cases", name)
         writes, frames = build()
-        model, _ = mc.run_case(writes, frames)
+        model, _ = mc.run_case(writes, frames, mc.package_bisect_steps())
         expected = ["%010x" % (eof << 37 | eol << 36 | r << 24 | g << 12 | b)
                     for r, g, b, eol, eof in model.outputs]
         assert read_hex(os.path.join(folder, "expected.hex")) == expected, name

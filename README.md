@@ -19,8 +19,9 @@ the frame-store pass-through at mid-width, and the pins on their sides.
 
 The design is **not signed off**. No full `signoff run` has been made yet, so
 the layout checks, sign-off timing at both corners, power, IR drop, DRC and
-LVS are still open, and so are the clock tree targets, the stall path report
-and the project's scan shift simulation. A first run of the flow to GDS
+LVS are still open, and so are the clock tree targets and the project's scan
+shift simulation. The stall path report has been run only on the flow's own
+extraction. A first run of the flow to GDS
 (route-2) exists, judged only by the flow's own reports. RTL freeze has not
 been declared.
 The figures below come from commit 451ba92 unless a run names another.
@@ -38,7 +39,7 @@ The figures below come from commit 451ba92 unless a run names another.
 | Outline | rectangle, 1.3:1 | core 1591.7 x 1224.7 um (1.30) | run place-3 |
 | Routing | Metal1 to Metal5 signals, clean | 0 router violations, no global-route overflow, GDS written | run route-2 |
 | Static IR drop | 3% per rail | not measured | |
-| Stall paths at both corners | positive slack, no exception | not measured | |
+| Stall paths at both corners | positive slack, no exception | 510 endpoints, worst setup +2.15 ns (slow), worst hold +0.19 ns (fast), flow extraction, not sign-off | run route-2, `scripts/stall_paths.sh` |
 | Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL | `make bench`, run `test=backpressure,seed=1` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | `signoff run --only mutants`, runs/mutants-1.rst |
 
