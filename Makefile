@@ -10,7 +10,7 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 
-.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan check-floorplan-bad signoff reset-xcheck reset-xcheck-bad stall-paths stall-paths-bad
+.PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan check-floorplan-bad signoff reset-xcheck reset-xcheck-bad clock-report stall-paths stall-paths-bad
 
 ci:
 	bash scripts/ci.sh
@@ -58,6 +58,9 @@ reset-xcheck:
 
 reset-xcheck-bad:
 	bash scripts/reset_xcheck_bad.sh
+
+clock-report:
+	bash scripts/clock_report.sh $(FLOW_RESULTS)
 
 stall-paths:
 	bash scripts/stall_paths.sh $(FLOW_RESULTS)

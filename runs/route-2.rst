@@ -50,8 +50,35 @@ The flow's skew report repeats the finding of route-1 at a smaller size:
    1.33 setup skew
 
 The ``advance`` register is clocked about 1 ns after the clock gates that it
-enables. The stall path report and the clock tree targets of the plan
-(register skew within 0.3 ns, SRAM clock pins 0.3 to 0.6 ns early) are the
-work of the next pass, and none of them has been measured here.
+enables. ``scripts/clock_report.sh`` measures the tree against the plan's
+targets by sink group, with the flow's extraction. It fails on route-2, which
+was built before the tree had its own settings:
+
+.. code-block:: text
+
+   Clock arrivals at the slow corner (ns)
+   group           sinks      min     mean      max   spread
+   axi_clk/register    100    0.578    0.593    0.606    0.028
+   clk/gate           76    1.143    1.413    1.706    0.564
+   clk/register     4924    1.786    2.038    2.236    0.450
+   clk/sram            7    1.843    1.990    2.096    0.253
+   MISS clk registers spread 0.450 ns, above 0.3
+   MISS SRAM clock pins 0.048 ns before the registers, outside 0.3 to 0.6
+   MISS axi_clk insertion differs from clk by 1.445 ns, above 0.15
+
+At the fast corner the register spread is 0.192 ns, and the SRAM and
+``axi_clk`` targets miss alike (0.010 and 0.663 ns). The next clock tree run
+must take the SRAM clock pins from the tree ahead of the register leaves, pad
+the ``axi_clk`` root, and place the ``advance`` register early.
+
+4. Stall paths
+==============
+
+``scripts/stall_paths.sh`` on this run's database and the flow's SPEF found
+510 endpoints from the ``advance`` and ready port registers, all with
+positive slack: worst setup +2.147 ns at the slow corner (an upsampler clock
+gate enable) and worst hold +0.185 ns at the fast corner.
+``route-2-stall-paths.txt`` has the excerpt. This is not the sign-off report,
+which needs sign-off's extraction.
 
 The picture ``route-2.png`` is the flow's final layout view, reduced.

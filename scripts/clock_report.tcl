@@ -1,0 +1,110 @@
+# ---------------------------------------------------------------
+# clock_report.tcl  Skew and insertion delay by sink group
+# ---------------------------------------------------------------
+#
+# openroad -exit -no_splash scripts/clock_report.tcl, with the environment
+#   HLR_ODB, HLR_SPEF, HLR_CORNER (slow or fast), HLR_SDC, HLR_REPORT
+# Exits with 1 when a group misses the clock plan's targets, or when a
+# group has no sink.
+
+set corner  $::env(HLR_CORNER)
+set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells   [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set memory  [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+# ---------------------------------------------------------------
+# Design and parasitics
+# ---------------------------------------------------------------
+
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
+foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_${memory}.lib
+}
+read_db   $::env(HLR_ODB)
+read_spef $::env(HLR_SPEF)
+
+set ::clock_tree_built 1
+foreach sdc $::env(HLR_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------
+# Arrivals by group
+# ---------------------------------------------------------------
+
+proc arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
+      lappend values $arrival
+    }
+  }
+  return [lsort -real $values]
+}
+
+set clock_pins [get_pins -hierarchical */CLK]
+set groups [dict create]
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  if {[string match *u_cell/CLK $name]} {
+    dict lappend groups $clock/gate $pin
+  } else {
+    dict lappend groups $clock/register $pin
+  }
+}
+dict set groups clk/sram [get_pins -hierarchical *A_CLK]
+
+set report [open $::env(HLR_REPORT) w]
+puts $report "Clock arrivals at the $corner corner (ns)"
+puts $report [format "%-14s %6s %8s %8s %8s %8s" group sinks min mean max spread]
+set mean [dict create]
+set spread [dict create]
+foreach key [lsort [dict keys $groups]] {
+  set values [arrivals [dict get $groups $key]]
+  if {[llength $values] == 0} {
+    puts "clock report: group $key has no timed sink"
+    exit 1
+  }
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set low  [lindex $values 0]
+  set high [lindex $values end]
+  dict set mean $key [expr {$total / [llength $values]}]
+  dict set spread $key [expr {$high - $low}]
+  puts $report [format "%-14s %6d %8.3f %8.3f %8.3f %8.3f" $key [llength $values] $low [dict get $mean $key] $high [dict get $spread $key]]
+}
+
+# ---------------------------------------------------------------
+# Targets of the clock plan
+# ---------------------------------------------------------------
+
+set misses {}
+if {[dict get $spread clk/register] > 0.3} {
+  lappend misses "clk registers spread [format %.3f [dict get $spread clk/register]] ns, above 0.3"
+}
+set early [expr {[dict get $mean clk/register] - [dict get $mean clk/sram]}]
+if {$early < 0.3 || $early > 0.6} {
+  lappend misses "SRAM clock pins [format %.3f $early] ns before the registers, outside 0.3 to 0.6"
+}
+set match [expr {abs([dict get $mean axi_clk/register] - [dict get $mean clk/register])}]
+if {$match > 0.15} {
+  lappend misses "axi_clk insertion differs from clk by [format %.3f $match] ns, above 0.15"
+}
+
+foreach miss $misses {
+  puts $report "MISS $miss"
+}
+close $report
+
+puts "clock report ($corner): [llength $misses] misses"
+foreach miss $misses {
+  puts "  $miss"
+}
+if {[llength $misses] > 0} {
+  exit 1
+}

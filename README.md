@@ -39,6 +39,7 @@ The figures below come from commit 451ba92 unless a run names another.
 | Outline | rectangle, 1.3:1 | core 1591.7 x 1224.7 um (1.30) | run place-3 |
 | Routing | Metal1 to Metal5 signals, clean | 0 router violations, no global-route overflow, GDS written | run route-2 |
 | Static IR drop | 3% per rail | not measured | |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, axi_clk within 0.15 ns | missed: 0.45 ns spread, SRAM pins 0.05 ns early, axi_clk 1.45 ns apart (slow) | run route-2, `scripts/clock_report.sh` |
 | Stall paths at both corners | positive slack, no exception | 510 endpoints, worst setup +2.15 ns (slow), worst hold +0.19 ns (fast), flow extraction, not sign-off | run route-2, `scripts/stall_paths.sh` |
 | Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL | `make bench`, run `test=backpressure,seed=1` |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | `signoff run --only mutants`, runs/mutants-1.rst |
