@@ -19,12 +19,12 @@ the frame-store pass-through at mid-width, and the pins on their sides.
 
 The design is **not signed off**. No full `signoff run` has been made yet, so
 the layout checks, sign-off timing at both corners, power, IR drop, DRC and
-LVS are still open, and so are the clock tree targets and the project's scan
-shift simulation. The stall path report has been run only on the flow's own
-extraction. A first run of the flow to GDS
-(route-2) exists, judged only by the flow's own reports. RTL freeze has not
-been declared.
-The figures below come from commit 451ba92 unless a run names another.
+LVS are still open. A first run of the flow to GDS (route-2) exists and is
+judged only by the flow's own reports and the project's scripts. Its clock
+tree misses the plan's targets, and the project's scan shift simulation has
+not been written. RTL freeze has not been declared. The RTL has not changed
+since commit 451ba92, and the figures below come from it unless a run names
+another.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -52,8 +52,11 @@ decided something.
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's self-test, checks that the committed cases equal what the generator
 writes, runs `signoff run signoff/ijssel_hlr.toml --only lock,design,bench,mutants`,
-takes the flow through global placement, runs `signoff run --early` on the
-placed database, and holds the placed design to the floorplan and scan targets.
+runs the four-state reset check (`scripts/reset_xcheck.sh`) and shows it
+failing on its bad input, takes the flow through global placement, runs
+`signoff run --early` on the placed database, and holds the placed design to
+the floorplan and scan targets (`scripts/check_floorplan.py`, also shown
+failing on its bad input). It takes about 10 minutes on 8 cores.
 
 | Command | What it does |
 |---|---|
@@ -63,6 +66,7 @@ placed database, and holds the placed design to the floorplan and scan targets.
 | `make global_place` | Synthesis, floorplan, scan replacement, power grid, pins and global placement |
 | `make gds` | The whole flow to GDS |
 | `make signoff` | The full sign-off run |
+| `make stall-paths`, `make clock-report` | Stall path report and clock arrivals by sink group on the routed design |
 
 The tools needed are those installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with
