@@ -10,7 +10,9 @@ ijssel-hlr Runs
 ============
 
 Each run below was made by the project flow (``make global_place`` or
-``make gds`` with ``FLOW_CORES`` pinned) from the commit named. Timing is at
+``make gds`` with ``FLOW_CORES`` pinned) from the commit named. place-3 ran
+at 4 threads and the others at 8. place-4 is the CI run of ``.ci/run`` on a
+clean clone, with the flow settings as committed. Timing is at
 the slow corner (1.08 V, 125 C) with 5% derates and the specified
 uncertainty. Before the clock tree the clocks are ideal. Hold before the
 clock tree and its repair is not meaningful and is not listed. Area is the
@@ -27,6 +29,7 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-1    a239beb   detail route -0.07 (1)  -0.49 (1) not read  0          0 (2)     1.039
    place-3    451ba92   global place +0.106     0.000     n/a       n/a        n/a       1.039
    route-2    451ba92   finish (GDS) -0.06 (3)  -0.09 (3) met (3)   0          0 (2)     1.039
+   place-4    83c50cf   global place +0.398     0.000     n/a       n/a        n/a       1.039
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.

@@ -10,9 +10,9 @@ patience = 4
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/ijssel_hlr/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/ijssel_hlr/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/ijssel_hlr/base/6_final.gds"
+synth = "build/flow/results/1_2_yosys.v"
+odb   = "build/flow/results/6_final.odb"
+gds   = "build/flow/results/6_final.gds"
 
 # ---------------------------------------------------------------
 # Modes

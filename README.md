@@ -9,9 +9,10 @@ holds, and a bisection finds the largest chroma scale at which every encoded
 channel stays inside its code range. Curves are loaded over AXI4-Lite. Seven
 SRAMs hold the statistics, the knee table and the curves.
 
-![Placed layout, run place-3](runs/place-3.png)
+![Placed layout, run place-4](runs/place-4.png)
 
-The picture shows the placed design of run place-3 (commit 451ba92): the SRAMs
+The picture shows the placed design of run place-4 (the CI run of commit
+83c50cf): the SRAMs
 at the core edges with their pins facing the logic, the macro-free channel of
 the frame-store pass-through at mid-width, and the pins on their sides.
 
@@ -28,15 +29,15 @@ another.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.333 ns | WNS +0.106 ns, TNS 0 at global placement, ideal clocks; WNS -0.06 ns, TNS -0.09 ns after routing in the flow's own report (not sign-off) | runs place-3, route-2 |
+| Core clock, setup at slow corner | 8.333 ns | WNS +0.398 ns, TNS 0 at global placement, ideal clocks (place-4); WNS -0.06 ns, TNS -0.09 ns after routing in the flow's own report (not sign-off) | runs place-4, route-2 |
 | Core clock, hold at fast corner | met | no violation in the flow's own report after routing (not sign-off) | run route-2 |
 | AXI clock, setup at slow corner | 16.667 ns | worst slack +3.16 ns at global placement | run place-3 |
 | Throughput | 1 pixel per cycle | 1.0 (`bench_pixels_per_cycle`) | `make bench` |
 | Pixel latency | at most 22 + BISECT_STEPS = 28 cycles | 22, constant | `make bench` |
 | Bisection depth | 6 to 10 steps | 6 | `rtl/hlr_pkg.sv` |
-| Cells | ceiling 60,000, planned 30,000 | 45,209 after synthesis (36,269 without buffers) | run place-3 |
-| Utilization at start of placement | 53% | 53.0% | run place-3 |
-| Outline | rectangle, 1.3:1 | core 1591.7 x 1224.7 um (1.30) | run place-3 |
+| Cells | ceiling 60,000, planned 30,000 | 45,209 after synthesis (36,269 without buffers) | run place-4 |
+| Utilization at start of placement | 53% | 52.98% | run place-4 |
+| Outline | rectangle, 1.3:1 | core 1601.3 x 1232.3 um (1.30), die 1620.5 x 1247.4 um | run place-4 |
 | Routing | Metal1 to Metal5 signals, clean | 0 router violations, no global-route overflow, GDS written | run route-2 |
 | Static IR drop | 3% per rail | not measured | |
 | Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, axi_clk within 0.15 ns | missed: 0.45 ns spread, SRAM pins 0.05 ns early, axi_clk 1.45 ns apart (slow) | run route-2, `scripts/clock_report.sh` |
