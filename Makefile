@@ -68,3 +68,29 @@ stall-paths:
 # The report must fail with a core clock that no stall path can meet
 stall-paths-bad:
 	! bash scripts/stall_paths.sh $(FLOW_RESULTS) tests/cases/stall_bad/short_period.sdc
+
+.PHONY: scan-shift scan-shift-bad utilization utilization-bad
+
+scan-shift:
+	bash scripts/scan_shift.sh $(FLOW_RESULTS)
+
+# The simulation must fail when one flip-flop of chain 3 leaves scan_en
+scan-shift-bad:
+	rm -f build/scan/bad.odb build/scan/bad/scan_shift.rpt
+	mkdir -p build/scan
+	openroad -python -exit tests/cases/scan_bad/tie_scan_enable.py $(FLOW_RESULTS)/6_final.odb build/scan/bad.odb
+	! bash scripts/scan_shift.sh build/scan/bad.odb build/scan/bad
+	grep -q "^FAIL chain 3:" build/scan/bad/scan_shift.rpt
+
+utilization:
+	openroad -python -exit scripts/utilization.py $(FLOW_RESULTS)
+
+# The report must fail on the floorplan under an outline 10% too large
+utilization-bad:
+	rm -f build/util/wide_outline.odb build/util/utilization_bad.rpt
+	mkdir -p build/util
+	HLR_ODB=$(FLOW_RESULTS)/2_floorplan.odb HLR_OUT=build/util/wide_outline.odb \
+	  openroad -exit -no_splash tests/cases/utilization_bad/wide_outline.tcl > build/util/wide_outline.log
+	! openroad -python -exit scripts/utilization.py $(FLOW_RESULTS) --start build/util/wide_outline.odb \
+	  --report build/util/utilization_bad.rpt
+	grep -q "^FAIL start utilization" build/util/utilization_bad.rpt
