@@ -26,7 +26,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan global_place place cts route final gds check_floorplan check_floorplan_bad
+.PHONY: synth floorplan global_place place cts route final gds check_floorplan check_floorplan_bad \
+        handoff handoff_views
 
 # ---------------------------------------------------------------
 # Synthesis
@@ -91,3 +92,37 @@ final: route
 
 gds: final
 	$(ORFS) gds
+
+# ---------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------
+
+HANDOFF_SOURCE ?= 6_final
+HANDOFF_DIR    ?= $(FLOW_ROOT)/build/handoff
+HANDOFF_INPUTS  = $(FLOW_RESULTS)/$(HANDOFF_SOURCE).odb \
+                  $(if $(filter 6_%,$(HANDOFF_SOURCE)),$(addprefix $(FLOW_RESULTS)/$(HANDOFF_SOURCE).,gds spef)) \
+                  $(addprefix $(FLOW_ROOT)/constraints/ijssel_hlr_,func.sdc shift.sdc scan.sdc)
+
+HANDOFF = HLR_ROOT=$(FLOW_ROOT) HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_SOURCE=$(HANDOFF_SOURCE) \
+          HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) openroad -no_init -no_splash -threads 4 -exit
+
+handoff: gds
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) handoff_views
+
+# Views from the results as they stand. An earlier HANDOFF_SOURCE (for
+# example 3_place) gives models on estimated parasitics and ideal clocks.
+handoff_views:
+	@for input in $(HANDOFF_INPUTS); do \
+	  [ -s $$input ] || { echo "handoff: $$input is missing"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	HANDOFF_STEP=abstract $(HANDOFF) -log $(HANDOFF_DIR)/logs/abstract.log $(FLOW_ROOT)/flow/handoff.tcl
+	for corner in slow typ fast; do \
+	  HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(HANDOFF) -log $(HANDOFF_DIR)/logs/model_$$corner.log $(FLOW_ROOT)/flow/handoff.tcl || exit 1; \
+	done
+	$(if $(filter 6_%,$(HANDOFF_SOURCE)),cp $(FLOW_RESULTS)/$(HANDOFF_SOURCE).gds $(HANDOFF_DIR)/ijssel_hlr.gds)
+	$(if $(filter 6_%,$(HANDOFF_SOURCE)),cp $(FLOW_RESULTS)/$(HANDOFF_SOURCE).spef $(HANDOFF_DIR)/ijssel_hlr.spef)
+	for mode in func shift; do \
+	  HANDOFF_STEP=constraints HANDOFF_MODE=$$mode $(HANDOFF) -log $(HANDOFF_DIR)/logs/constraints_$$mode.log $(FLOW_ROOT)/flow/handoff.tcl || exit 1; \
+	done
+	HANDOFF_STEP=manifest $(HANDOFF) -log $(HANDOFF_DIR)/logs/manifest.log $(FLOW_ROOT)/flow/handoff.tcl
