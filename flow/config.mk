@@ -82,16 +82,23 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
+
+# The SRAM inputs allow 0.6 ns of slew, which a long net at the slow
+# corner just misses without a margin.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HLR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(HLR_ROOT)/flow/cts_post.tcl
 
 # ---------------------------------------------------------------
 # Routing and finishing
 # ---------------------------------------------------------------
 
-export MIN_ROUTING_LAYER    = Metal2
-export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(HLR_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
+export PRE_GLOBAL_ROUTE_TCL  = $(HLR_ROOT)/flow/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HLR_ROOT)/flow/global_route_post.tcl
 
 # Fill without decap cells, which go in only ahead of detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

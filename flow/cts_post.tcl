@@ -1,5 +1,33 @@
 # ---------------------------------------------------------------
-# cts_post.tcl  Port budgets on the built tree, then timing repair
+# cts_post.tcl  Clock plan on the built tree, then timing repair
+# ---------------------------------------------------------------
+
+source $::env(HLR_ROOT)/flow/clock_balance.tcl
+
+# ---------------------------------------------------------------
+# Register leaves, SRAM clocks and axi_clk
+# ---------------------------------------------------------------
+
+estimate_parasitics -placement
+set start [::balance_summary clk]
+set mean  [lindex $start 2]
+puts [format "cts_post: %d clk registers from %.3f to %.3f ns, mean %.3f" \
+        [lindex $start 0] [lindex $start 1] [lindex $start 3] $mean]
+::balance_registers [expr {$mean - 0.15}] [expr {$mean + 0.15}] 4
+
+set mean [lindex [::balance_summary clk] 2]
+::balance_srams $::sram_clock_pins [expr {$mean - 0.45}]
+
+# The axi_clk padding is cells while the core tree is partly wire, so the
+# padding scales down more at the fast corner. Aiming 0.08 ns late at the
+# slow corner leaves both corners within the 0.15 ns match.
+::balance_axi [expr {$mean + 0.08}]
+
+detailed_placement
+check_placement -verbose
+
+# ---------------------------------------------------------------
+# Constraints on the built tree and repair
 # ---------------------------------------------------------------
 
 # The port delays count from the mean clock arrival, which exists only

@@ -5,7 +5,8 @@
 # openroad -exit -no_splash scripts/clock_report.tcl, with the environment
 #   HLR_ODB, HLR_SPEF, HLR_CORNER (slow or fast), HLR_SDC, HLR_REPORT
 # Exits with 1 when a group misses the clock plan's targets, or when a
-# group has no sink.
+# group has no sink. An empty HLR_SPEF estimates the wires from the
+# placement, for a database before routing.
 
 set corner  $::env(HLR_CORNER)
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,8 +21,13 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_${memory}.lib
 }
-read_db   $::env(HLR_ODB)
-read_spef $::env(HLR_SPEF)
+read_db $::env(HLR_ODB)
+if {$::env(HLR_SPEF) ne ""} {
+  read_spef $::env(HLR_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set ::clock_tree_built 1
 foreach sdc $::env(HLR_SDC) {
@@ -87,10 +93,17 @@ set misses {}
 if {[dict get $spread clk/register] > 0.3} {
   lappend misses "clk registers spread [format %.3f [dict get $spread clk/register]] ns, above 0.3"
 }
+# The early SRAM clock serves the reads and the SRAM input hold, which
+# bind at the slow corner. At the fast corner it must stay early.
 set early [expr {[dict get $mean clk/register] - [dict get $mean clk/sram]}]
-if {$early < 0.3 || $early > 0.6} {
+if {$corner eq "slow" && ($early < 0.3 || $early > 0.6)} {
   lappend misses "SRAM clock pins [format %.3f $early] ns before the registers, outside 0.3 to 0.6"
 }
+if {$corner eq "fast" && $early <= 0.0} {
+  lappend misses "SRAM clock pins [format %.3f $early] ns before the registers, not early"
+}
+puts $report [format "SRAM clock pins early by %.3f ns" $early]
+puts $report [format "axi_clk registers after clk registers by %.3f ns" [expr {[dict get $mean axi_clk/register] - [dict get $mean clk/register]}]]
 set match [expr {abs([dict get $mean axi_clk/register] - [dict get $mean clk/register])}]
 if {$match > 0.15} {
   lappend misses "axi_clk insertion differs from clk by [format %.3f $match] ns, above 0.15"
