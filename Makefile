@@ -37,7 +37,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 bench-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(FLOW_CORES) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(FLOW_CORES) --out build/signoff/ci
 
 early: global_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -46,8 +46,9 @@ check-floorplan: check_floorplan
 
 check-floorplan-bad: check_floorplan_bad
 
+# Every stage from the checkout, the full sign-off and the project checks
 signoff:
-	signoff run $(SIGNOFF_CONFIG)
+	bash scripts/signoff.sh
 
 # ---------------------------------------------------------------
 # Project checks beside sign-off
