@@ -369,8 +369,8 @@ The result is (Y', Co_m, Cg_m) for the final m. When no candidate is
 feasible, m = 0 and the chroma is removed. The search assumes that m = 0 is
 feasible, which holds when Y' lies within every channel's limits. Otherwise
 the procedure as written decides, and it may return 0 where a larger m would
-pass. ``BISECT_STEPS`` is 8, so s has a
-resolution of 1/128.
+pass. ``BISECT_STEPS`` is 6, the depth chosen after trial synthesis, so s
+has a resolution of 1/32.
 
 4.8 Inverse transform and encoder
 ---------------------------------
@@ -401,7 +401,7 @@ Every pipeline register and every SRAM read capture of the pixel path loads
 on one signal, ``advance``, which is a register in the output buffer. The
 stages are listed below.
 
-.. table:: Pipeline stages with BISECT_STEPS = 8
+.. table:: Pipeline stages
 
    ================================================ ======== ==========
    Stage group                                      Cycles   Registers
@@ -411,7 +411,7 @@ stages are listed below.
    Rolloff, excess times gain                       2        P3, P4
    Rolloff, curve address, read and capture         2        P5, P6
    Rolloff, level and chroma factor, rounding       2        P7, P8
-   Bisection                                        N        P9 .. P16
+   Bisection                                        N        P9 .. P(8+N)
    Inverse transform and saturation                 1        P17
    Encoder, segment index                           1        P18
    Encoder, read and capture                        2        P19, P20
@@ -420,8 +420,9 @@ stages are listed below.
    ================================================ ======== ==========
 
 With ``pix_out_ready`` held high, a pixel accepted at a rising edge of ``clk``
-is transferred at the output exactly 16 + N = 24 edges later. The limit is
-22 + N cycles. The upsampler works in parallel with the opponent transform
+is transferred at the output exactly 16 + N = 22 edges later. The limit is
+22 + N cycles. The stages after the bisection keep the names P17 to P22 of the
+planned depth of 8 whatever N is. The upsampler works in parallel with the opponent transform
 and delivers K and G with the pixel at P2. The statistics unit takes Y, Co
 and Cg at P2.
 
@@ -537,3 +538,429 @@ cycles.
 ``fs_in_valid`` and ``fs_in_last`` two rising edges of ``clk`` earlier. The
 pass-through has no handshake and is never stalled. ``fs_out_valid`` is low
 while the core is in reset and for the first two edges after release.
+
+10. Floorplan
+=============
+
+10.1 Outline
+------------
+
+The block is a rectangle whose core is 1.3 times as wide as it is tall.
+Utilization is the standard-cell area after synthesis and scan insertion plus
+the SRAM area, over the core area, and it is 53% at the start of placement.
+``flow/floorplan.py`` derives the outline from the synthesized netlist. It
+counts every flip-flop at the area of its scan twin and every tie load as a
+tie cell of its own, and it leaves out the synthesis buffers that the
+floorplan removes. The core width is rounded to the 0.48 um site and the
+height to the 3.78 um row, and the die adds 9.6 um on the west and east and
+7.56 um on the south and north. At the planned 0.43 mm2 of standard cells and
+0.428 mm2 of SRAMs the core is about 1.62 mm2, or 1,450 x 1,116 um. At the
+start of placement the design must lie within 0.5 points of 53% utilization
+and within 0.01 of the 1.3 aspect ratio. Global placement aims at a density
+of 0.60.
+
+10.2 Macros
+-----------
+
+Data flows from west to east. Every SRAM stands at an edge of the core with
+its pins facing the logic. The pins of an unrotated macro lie on its bottom
+edge. ``flow/macro_place.tcl`` finds each macro by its master and
+hierarchical name, places it and fixes it. The sites are listed below in core
+coordinates of its lower left corner, where W and H are the core width and
+height and s is H / 1,116 um.
+
+.. table:: Macro sites
+
+   ================= ============================ ====== ===== ======================== =========
+   Role              Instance                     Orient Edge  Lower left (um)          Pins face
+   ================= ============================ ====== ===== ======================== =========
+   Statistics bank 0 u_stats.u_bank0              R90    west  0, 170 s                 east
+   Statistics bank 1 u_stats.u_bank1              R0     north 0, H - 191.34            south
+   Knee table        u_knee.u_table               MX     south 0, 0                     north
+   Rolloff curve     u_rolloff.u_curve            R90    south W / 2 + 70, 0            east
+   Encoder curve B   u_encoder.u_lane_b.u_curve   MX     south W - 436.64, 0            north
+   Encoder curve G   u_encoder.u_lane_g.u_curve   R270   east  W - 118.78, 190 s        west
+   Encoder curve R   u_encoder.u_lane_r.u_curve   R0     north W - 436.64, H - 118.78   south
+   ================= ============================ ====== ===== ======================== =========
+
+The footprints are 416.64 x 191.34 um for the 512x32, 596.48 x 118.78 um for
+the 256x48 and 416.64 x 118.78 um for the 256x32, with width and height
+swapped for R90 and R270. Positions are rounded down to the site and row
+grid, except that the rolloff curve is rounded up to keep its keep-out out
+of the channel. Encoders B and R stand 20 um from the east edge. A macro off
+the manufacturing grid, outside the core or on another macro stops the flow.
+
+Every macro has a keep-out of 40 um beyond its pin side and 20 um beyond its
+other sides, clipped to the core. The keep-out is a placement blockage over
+the macro and its margins.
+
+10.3 Pass-through channel
+-------------------------
+
+A channel 100 um wide, centred on the core's mid-width, runs from the south
+edge to the north edge. No macro or keep-out enters it, and the floorplan
+stops if one would. The frame-store pass-through crosses the block in this
+channel, because the SRAMs block Metal1 to Metal4 and Metal5 runs
+horizontally. Its 130 input pins lie on the south edge and its 130 output
+pins on the north edge, both within the channel.
+
+10.4 Pins
+---------
+
+``flow/pins.tcl`` gives each interface its stretch of edge from the macro
+sites, and a group that matches no port stops the flow. Pins on the west and
+east edges are on Metal3, and pins on the south and north edges on Metal2 and
+Metal4. The groups are listed below.
+
+.. table:: Pin groups
+
+   ==================== =============================== ====== ======================================== ==============
+   Group                Ports                           Edge   Stretch                                  Layers
+   ==================== =============================== ====== ======================================== ==============
+   Pixel input          pix_in_*                        west   20 um above bank 0 to 40 um below bank 1 Metal3
+   Pixel output         pix_out_*                       east   20 um above encoder G to 40 um below     Metal3
+                                                               encoder R
+   AXI4-Lite            s_axi_*, axi_clk, axi_rst_n     north  20 um east of bank 1 to the channel      Metal2, Metal4
+   Scan                 scan_*                          south  20 um east of the knee table to 15 um    Metal2, Metal4
+                                                               west of the channel
+   Core clock and reset clk, rst_n                      south  the 15 um west of the channel            Metal2, Metal4
+   Pass-through in      fs_in_*                         south  the channel                              Metal2, Metal4
+   Pass-through out     fs_out_*                        north  the channel                              Metal2, Metal4
+   ==================== =============================== ====== ======================================== ==============
+
+10.5 Routing layers
+-------------------
+
+Signals and clocks are routed on Metal2 to Metal5. Metal1 carries the cell
+pins and the supply rails. The supply grid uses Metal5 and TopMetal1, and
+TopMetal2 belongs to the chip. The routing tracks of Metal1 to Metal5 are
+made on the cell grid, 0.48 um across and 0.42 um upward, because the kit's
+tracks miss the cells' pins.
+
+``flow/fastroute.tcl`` reduces the global routing capacity of each layer as
+listed below. Metal2 and Metal3 carry most of the pin access, so they are
+reduced most.
+
+.. table:: Global routing capacity reduction
+
+   ======= =========
+   Layer   Reduction
+   ======= =========
+   Metal2  65%
+   Metal3  50%
+   Metal4  15%
+   Metal5  15%
+   ======= =========
+
+11. Power grid
+==============
+
+The block has one supply, VDD and VSS at 1.2 V. The SRAM supply pins
+``VDD!`` and ``VDDARRAY!`` join VDD, and ``VSS!`` joins VSS. The grid is
+built by ``flow/pdn.tcl`` from the layers listed below.
+
+.. table:: Grid layers
+
+   ========= ========== ======= ================================= ===========================
+   Layer     Direction  Width   Pitch per net                     Extent
+   ========= ========== ======= ================================= ===========================
+   Metal1    horizontal 0.44 um one rail per row boundary         core rows
+   TopMetal1 vertical   2.2 um  34.2 um, VSS 14.9 um from VDD     whole core, block pins
+   Metal5    horizontal 2.0 um  22.68 um, VSS 9.34 um from VDD    over the four upright SRAMs
+   ========= ========== ======= ================================= ===========================
+
+The TopMetal1 straps are the block's supply pins. The Metal1 rails connect to
+them through stacked vias of a single cut, which leave most of Metal2 to
+Metal4 free for signals.
+
+The SRAM supply pins are Metal4 stripes along the macro's short side, in a
+``VDD!`` band 38.8 um long and a ``VDDARRAY!`` band 73.3 um long, with
+``VSS!`` along the whole side. On the four upright macros (R0 and MX) the
+Metal4 stripes are vertical, and a macro grid of Metal5 straps crosses them
+and connects up to TopMetal1. On the three rotated macros (R90 and R270) the
+stripes run east to west, parallel to Metal5, so the TopMetal1 straps drop
+onto them through stacked vias. The TopMetal1 pitch follows from this. A
+strap of 2.2 um at a 34.2 um pitch needs 36.4 um of band to be certain of a
+whole VDD strap, which the 38.8 um ``VDD!`` band gives wherever a rotated
+macro stands, and the ``VDDARRAY!`` band gets at least two. Each macro grid
+keeps a halo of 2 um.
+
+Static drop must stay within 3% of 1.2 V (36 mV) on each rail at the power of
+the sustained workload. After the grid is built, ``flow/pdn_check.tcl``
+checks that every supply pin of VDD and VSS, the SRAMs' included, reaches
+the grid, and an unconnected pin stops the flow.
+
+12. Clock tree
+==============
+
+12.1 Tree
+---------
+
+The ``clk`` tree is an H-tree rooted at the die centre, built by the OpenROAD
+tree builder with sink clustering. Its buffers are sg13g2_buf_16, spaced at
+most 100 um apart, and a leaf cluster holds at most 8 sinks, because the kit
+limits every net to 8 loads. Each clock gate (``hlr_clock_gate``,
+sg13g2_slgcp_1) is a sink of the ``clk`` tree and drives a tree of its own.
+The gates of the pipeline stages take their enables from ``advance``, and
+every gate takes its test enable from ``scan_en``.
+``axi_clk`` gets its own tree, rooted at ``clkbuf_0_axi_clk``.
+
+The tree is built from the register clock pins alone, and three edits follow
+it in ``flow/cts_post.tcl``. Each edit works on the latest rising arrival at
+the slow corner with the wires estimated from placement, and it measures the
+arrivals again after every change. The register mean is the mean arrival at
+the clock pins of the ``clk`` flip-flops.
+
+12.2 Register leaves
+--------------------
+
+A leaf is the cell that drives a group of register clock pins. A leaf whose
+registers arrive more than 0.15 ns before the register mean gets a buffer
+ahead of it, sg13g2_buf_2, or sg13g2_dlygate4sd1_1 when it is more than
+0.12 ns short of the window. This repeats for at most four rounds. A late leaf
+is not changed, because each tree level is a single buffer of about 0.12 ns
+and the long wires to the late clusters cost more than removing a level would
+give back. The ``clk`` registers must arrive within 0.3 ns of each other.
+
+12.3 SRAM clocks
+----------------
+
+The seven SRAM clock pins (``A_CLK``) are taken off the clock net before the
+tree is built (``flow/cts_pre.tcl``), so that the tree builder does not
+balance them with the registers. After the register leaves are balanced, each
+SRAM gets its own sg13g2_buf_16 beside its clock pin. The buffer is fed from
+the ungated ``clk`` tree net that brings the pin nearest to 0.45 ns ahead of
+the register mean. Such a net must drive no register, must have fewer than 8
+loads and must lie within 500 um of the pin. Up to four nets are tried, and
+a pin within 0.08 ns of its aim is accepted.
+
+The rule for every SRAM clock pin is the following. At the slow corner it
+arrives 0.3 to 0.6 ns before the register mean, and at the fast corner it
+arrives before the register mean. The early clock serves the read captures
+and the SRAM input hold, and both bind at the slow corner.
+
+12.4 axi_clk
+------------
+
+Buffers are placed between the ``axi_clk`` port and the root of its tree
+until the ``axi_clk`` register mean reaches its aim, sg13g2_buf_1 while the
+gap is more than 0.2 ns and sg13g2_buf_2 after that. Each buffer is legalized
+before the next measurement, because a weak buffer feels even the short wire
+to its neighbour. The padding stops within 0.06 ns of the aim, and the flow
+stops when it does not converge in 40 buffers.
+
+The aim is 0.10 ns before the estimated ``clk`` register mean. The placement
+estimate puts the core tree later than the routed extraction does, by 0.14 to
+0.18 ns at the slow corner, and the compact padding within 0.02 ns. The
+padding is all cells and shrinks more than the core tree at the fast corner.
+The aim therefore lands the routed trees about 0.05 ns apart at the slow
+corner and about as far the other way at the fast one, inside the 0.15 ns
+match at both.
+
+12.5 Targets and report
+-----------------------
+
+The routed tree is held to the targets listed below at the slow and the fast
+corner. Arrivals are the latest rising arrivals with the extracted
+parasitics.
+
+.. table:: Clock targets
+
+   ================ ======================================= =====================================
+   Sink group       Slow corner                             Fast corner
+   ================ ======================================= =====================================
+   clk/register     spread at most 0.3 ns                   spread at most 0.3 ns
+   clk/sram         0.3 to 0.6 ns before the clk/register   before the clk/register mean
+                    mean
+   axi_clk/register mean within 0.15 ns of the clk/register mean within 0.15 ns of the
+                    mean                                    clk/register mean
+   clk/gate         reported                                reported
+   ================ ======================================= =====================================
+
+``scripts/clock_report.sh`` reports the number of sinks, the earliest, mean
+and latest arrival and the spread of each group at both corners from the
+routed database and its SPEF. It fails when a group misses a target or has
+no sink.
+
+12.6 Constraints and repair after the tree
+------------------------------------------
+
+The port budgets count from the mean clock arrival at the registers, which
+exists only once the tree is built. After the edits above and detailed
+placement, the constraints are read again with the built tree, and each port
+delay is then referred to the register nearest the mean arrival of its clock.
+Before the tree, the budgets count from the ideal clock edge. The flow's
+constraints leave ``scan_en`` free, so the shift paths into the scan inputs
+get hold repair together with the functional paths.
+
+Timing repair then runs once, on the final tree and constraints, with the
+margins listed below. The flow's own repair after the tree builder is
+skipped.
+
+.. table:: Repair margins
+
+   =================== ======
+   Margin              Value
+   =================== ======
+   Hold slack          0.1 ns
+   Setup slack         0 ns
+   Slew                20%
+   Capacitance         20%
+   =================== ======
+
+The SRAM inputs allow 0.6 ns of slew, which a long net at the slow corner just
+misses without the slew margin. Hold buffers can take more than 8 loads, so
+the repair of fanout, slew and capacitance runs once more after global
+routing.
+
+13. Timing budget
+=================
+
+13.1 Pipeline stage
+-------------------
+
+Every stage is budgeted at the slow corner. The core period of 8.333 ns, less
+0.25 ns of setup uncertainty and about 0.65 ns of flip-flop and scan
+overhead, leaves 7.43 ns, and the 5% derate takes this to about 7.0 ns. The
+RTL is written for 6.0 ns of logic and wire per stage. The rest covers the
+register skew of up to 0.3 ns (section 12.2) and the buffers that placement
+adds.
+
+13.2 SRAM reads and inputs
+--------------------------
+
+Every read is captured in a register at the macro's own pins with no logic
+between. The time left for that wire is the period, less the setup
+uncertainty, the derated clock-to-output and about 0.15 ns of setup at the
+capture register. The SRAM clock then adds 0.3 to 0.6 ns, 0.45 ns as aimed.
+The figures are listed below for the slow corner.
+
+.. table:: Read capture at the slow corner
+
+   ================ ================ ================= ======================
+   Macro            Clock-to-output  Left, clock on    Left, clock 0.45 ns
+                                     time              early
+   ================ ================ ================= ======================
+   256x32           5.3 ns           2.4 ns            2.8 ns
+   256x48           5.4 ns           2.3 ns            2.7 ns
+   512x32           6.5 ns           1.1 ns            1.6 ns
+   ================ ================ ================= ======================
+
+The paths into the SRAM inputs lose the same time on setup and gain it on
+hold. The SRAM input hold is about 1.05 ns at the slow corner and up to 1.4 ns
+with slow clock edges. The early clock covers part of it, and hold repair
+with the 0.1 ns margin covers the rest on every SRAM input at both corners,
+with about 350 delay cells expected there.
+
+13.3 Stall
+----------
+
+The stall has one cycle from the ``advance`` register to every clock gate
+enable, every valid bit and the read enables of the seven SRAMs, across the
+die. The hold delay cell at each SRAM enable is counted in that cycle. A gate
+enable is checked against the gate's own clock pin, which is earlier than the
+registers behind it by the delay of the gated tree, so that path has less
+than a full stage. The stall paths from ``advance`` and from the
+``pix_out_ready`` port register must show positive setup and hold slack at
+the slow and the fast corner after routing, with no timing exception.
+
+13.4 Bisection step
+-------------------
+
+One bisection step holds a multiplexer on the previous decision, two
+candidate additions, the rounding and a three-operand addition per channel,
+then the range test and a three-input AND. Each decision and the per-pixel
+knee, gain and chroma factor are duplicated into enough copies that no net
+has more than 8 loads. The one buffer level that remains, about 0.25 ns, is
+counted in the step.
+
+13.5 Ports
+----------
+
+Each port budget counts from the mean clock arrival at the registers of its
+clock, so the insertion delay of the tree is not charged to the port, but the
+skew of the port register from the mean is. Every input is driven by
+sg13g2_buf_2 and every output is loaded with 20 fF. The time left inside the
+block is the period less the setup uncertainty and the external delay of
+ijssel-hlr Interface, section 3. It is listed below before the 5% derate.
+
+.. table:: Time inside the block in functional mode
+
+   ======================================= ========= ===========
+   Ports                                   Clock     Inside (ns)
+   ======================================= ========= ===========
+   Pixel input, ``pix_in_ready``           clk       4.78
+   Pixel output                            clk       4.28
+   ``pix_out_ready``                       clk       3.88
+   Pass-through, in and out                clk       3.48
+   AXI4-Lite                               axi_clk   8.67
+   Other ports                             clk       6.42
+   Other ports                             axi_clk   12.83
+   ======================================= ========= ===========
+
+The pass-through budget assumes the first stage by the south pins and the
+second by the north pins, so that the crossing of the die falls on the full
+cycle between them and each port path has only a short wire.
+
+14. Scan
+========
+
+14.1 Insertion
+--------------
+
+Every flip-flop is replaced by its scan twin (sg13g2_sdfrbp or
+sg13g2_sdfrbpq) after the floorplan and ahead of the power grid, and the scan
+enable of each is connected to ``scan_en``. The replacement runs at that
+point because it fails on this kit once the grid exists. The clock gates are
+not replaced, and their test enable is driven by ``scan_en`` in the RTL, so
+every gate is open during shift. In scan mode (``scan_mode`` = 1) both reset synchronizers are
+bypassed (section 3.2).
+
+14.2 Chains
+-----------
+
+``flow/scan_stitch.tcl`` stitches the chains after the first global
+placement, by clock domain and by location. The clock of each flip-flop is
+traced back through buffers and clock gates to its port, and a flip-flop on
+any other source stops the flow. The chains are listed below.
+
+.. table:: Scan chains
+
+   ======= ========= =========== =========== =================================
+   Chain   Clock     Input       Output      Flip-flops
+   ======= ========= =========== =========== =================================
+   0 to 6  clk       scan_in[n]  scan_out[n] clk flip-flops in 7 vertical
+                                             stripes of equal count, west to
+                                             east
+   7       axi_clk   scan_in[7]  scan_out[7] every axi_clk flip-flop
+   ======= ========= =========== =========== =================================
+
+Within its stripe a chain runs up the west half and down the east half, so it
+starts and ends at the south edge, where the scan pins are. No chain crosses
+between the clocks, so no lockup latch is needed. A chain never ends on the
+first or second stage of a reset synchronizer, because the scan output would
+load that stage in functional mode too. The last flip-flop is exchanged with
+the nearest earlier one that is not a synchronizer stage. The chain lengths
+follow from the placement and are written to ``scan_chains.rpt`` among the
+flow's reports.
+
+14.3 Modes and constraints
+--------------------------
+
+Scan shift runs at 25 MHz with both clocks at 40 ns in phase, ``scan_en`` = 1
+and ``scan_mode`` = 1. The resets are held released during shift, as
+they act directly from their ports. In functional mode ``scan_en`` and
+``scan_mode`` are held at 0. The scan ports have 20% of the period of their
+clock in both modes. ``scan_en``, ``scan_mode`` and chains 0 to 6 count from
+``clk``, and chain 7 from ``axi_clk``. Because the chains exist only in the
+layout, sign-off compares the layout with the RTL in functional mode, with
+``scan_en`` and ``scan_mode`` held at 0 and the scan outputs left out.
+
+14.4 Shift test
+---------------
+
+``scripts/scan_shift.sh`` simulates every chain on the routed netlist in
+Icarus with four-state logic, at the 40 ns shift period. It shifts 32 zeros,
+32 ones and 256 random bits beyond the longest chain, traces each chain's
+length from the database, and fails when any bit at a scan output after the
+chain's length differs from the bit shifted in or is unknown.
