@@ -47,6 +47,7 @@ export SYNTH_HDL_FRONTEND     = slang
 export ABC_CLOCK_PERIOD_IN_PS = 8333
 export ABC_AREA               = 1
 export REMOVE_ABC_BUFFERS     = 1
+export SYNTH_CANONICALIZE_TCL = $(HLR_ROOT)/flow/synth_keep.tcl
 
 # ---------------------------------------------------------------
 # Floorplan
@@ -84,9 +85,11 @@ export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
 
 # The SRAM inputs allow 0.6 ns of slew, which a long net at the slow
-# corner just misses without a margin.
+# corner just misses without a margin. Sign-off extracts 1.12 times the
+# nominal capacitance at the slow corner, so the capacitance margin is
+# wider (an SRAM output reached 68.5 fF of 64 on run route-3 at 20%).
 export SLEW_MARGIN            = 20
-export CAP_MARGIN             = 20
+export CAP_MARGIN             = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HLR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(HLR_ROOT)/flow/cts_post.tcl
