@@ -32,6 +32,13 @@ set_clock_uncertainty -hold  0.5 -from [get_clocks axi_clk] -to [get_clocks clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Both resets are held deasserted while a pattern is shifted, since an
+# assertion would clear the chains. With the synchronizers bypassed they
+# would otherwise reach every reset pin straight from the port. Their
+# timing is checked in functional mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports axi_rst_n]
+
 # ---------------------------------------------------------------
 # Environment
 # ---------------------------------------------------------------

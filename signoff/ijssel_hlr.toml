@@ -64,3 +64,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and chains stitched after placement"
+
+# ---------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (0b00) or SLVERR (0b10) only, so bit 0 of each response is always 0"
