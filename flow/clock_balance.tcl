@@ -288,6 +288,9 @@ proc ::balance_srams {pins target} {
       if {abs($arrival - $target) <= 0.08} {
         break
       }
+      if {$attempt == 4} {
+        puts [format "clock_balance: %s left %.3f ns from its target" $name [expr {$arrival - $target}]]
+      }
       set offset [expr {$arrival - $source - 0.0004 * [::balance_distance $best $sram]}]
     }
   }
@@ -312,8 +315,10 @@ proc ::balance_insert_sram {pin feed} {
 # axi_clk root padding
 # ---------------------------------------------------------------
 
-# Delay cells go between the axi_clk port and the root of its tree until
-# its registers reach the core clock's mean arrival.
+# Buffers go between the axi_clk port and the root of its tree until its
+# registers reach the target. Each is legalized before the next arrival
+# is measured, because a weak buffer feels even the short wire to its
+# neighbour in the chain.
 proc ::balance_axi {target} {
   set root [$::balance_block findInst clkbuf_0_axi_clk]
   if {$root eq "NULL"} {
@@ -329,6 +334,7 @@ proc ::balance_axi {target} {
     }
     set master [expr {$gap > 0.2 ? "sg13g2_buf_1" : "sg13g2_buf_2"}]
     ::balance_insert $input $master clock_axi_pad
+    detailed_placement
     ::balance_update
   }
   error "clock_balance: axi_clk padding did not converge"

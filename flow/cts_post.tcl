@@ -18,10 +18,13 @@ puts [format "cts_post: %d clk registers from %.3f to %.3f ns, mean %.3f" \
 set mean [lindex [::balance_summary clk] 2]
 ::balance_srams $::sram_clock_pins [expr {$mean - 0.45}]
 
-# The axi_clk padding is cells while the core tree is partly wire, so the
-# padding scales down more at the fast corner. Aiming 0.08 ns late at the
-# slow corner leaves both corners within the 0.15 ns match.
-::balance_axi [expr {$mean + 0.08}]
+# The placement estimate puts the core tree later than the routed
+# extraction does (0.14 to 0.18 ns at the slow corner on run route-3),
+# and the compact axi_clk padding within 0.02 ns. The padding also scales
+# down more at the fast corner, being all cells. Aiming 0.10 ns before the
+# estimated mean lands the routed trees about 0.05 ns apart at the slow
+# corner and about as far the other way at the fast one.
+::balance_axi [expr {$mean - 0.10}]
 
 detailed_placement
 check_placement -verbose

@@ -96,11 +96,14 @@ if {[dict get $spread clk/register] > 0.3} {
 # The early SRAM clock serves the reads and the SRAM input hold, which
 # bind at the slow corner. At the fast corner it must stay early.
 set early [expr {[dict get $mean clk/register] - [dict get $mean clk/sram]}]
-if {$corner eq "slow" && ($early < 0.3 || $early > 0.6)} {
-  lappend misses "SRAM clock pins [format %.3f $early] ns before the registers, outside 0.3 to 0.6"
-}
-if {$corner eq "fast" && $early <= 0.0} {
-  lappend misses "SRAM clock pins [format %.3f $early] ns before the registers, not early"
+foreach value [arrivals [dict get $groups clk/sram]] {
+  set pin_early [expr {[dict get $mean clk/register] - $value}]
+  if {$corner eq "slow" && ($pin_early < 0.3 || $pin_early > 0.6)} {
+    lappend misses "an SRAM clock pin [format %.3f $pin_early] ns before the registers, outside 0.3 to 0.6"
+  }
+  if {$corner eq "fast" && $pin_early <= 0.0} {
+    lappend misses "an SRAM clock pin [format %.3f $pin_early] ns before the registers, not early"
+  }
 }
 puts $report [format "SRAM clock pins early by %.3f ns" $early]
 puts $report [format "axi_clk registers after clk registers by %.3f ns" [expr {[dict get $mean axi_clk/register] - [dict get $mean clk/register]}]]

@@ -5,6 +5,8 @@
 #
 # Usage: scripts/signoff.sh   (make signoff)
 # Exits with 0 only when sign-off passes and every project check passes.
+# SIGNOFF_ARGS adds options to the sign-off run (--record renews
+# runs/signoff.csv).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,7 +44,7 @@ step handoff         make handoff_views
 # Sign-off
 # ---------------------------------------------------------------
 
-step signoff_run     signoff run signoff/ijssel_hlr.toml -j "${FLOW_CORES:-8}"
+step signoff_run     signoff run signoff/ijssel_hlr.toml -j "${FLOW_CORES:-8}" ${SIGNOFF_ARGS:-}
 tail -1 build/signoff/signoff_run.log | tee -a "${summary}"
 
 # ---------------------------------------------------------------
