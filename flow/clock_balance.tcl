@@ -7,7 +7,7 @@
 
 set ::balance_block   [ord::get_db_block]
 set ::balance_master  [dict create]
-foreach name {sg13g2_buf_16 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1} {
+foreach name {sg13g2_buf_16 sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
   dict set ::balance_master $name [[ord::get_db] findMaster $name]
 }
 set ::balance_count 0
@@ -213,6 +213,60 @@ proc ::balance_choose {cell target offset tried reach} {
 }
 
 # ---------------------------------------------------------------
+# Fanout of the tree
+# ---------------------------------------------------------------
+
+# The tree builder can leave a branch point with more than the kit's eight
+# loads (the axi_clk root drove 16 after the tree of run route-4). Such a
+# net gets one sg13g2_buf_16 for each group of up to eight loads, grouped
+# by position, at the centre of its group.
+proc ::balance_fanout {} {
+  set split 0
+  foreach inst [$::balance_block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [::balance_point [$iterm getInst]] x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set loads [lsort -real -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      incr ::balance_count
+      set name "clock_split_$::balance_count"
+      set buffer [odb::dbInst_create $::balance_block [dict get $::balance_master sg13g2_buf_16] $name]
+      set output [odb::dbNet_create $::balance_block "${name}_net"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $output
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      $buffer setLocation [expr {int($sum_x / [llength $group] * $dbu)}] [expr {int($sum_y / [llength $group] * $dbu)}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "clock_balance: [$net getName] split from [llength $loads] loads"
+    incr split
+  }
+  return $split
+}
+
+# ---------------------------------------------------------------
 # Registers within the window
 # ---------------------------------------------------------------
 
@@ -315,10 +369,11 @@ proc ::balance_insert_sram {pin feed} {
 # axi_clk root padding
 # ---------------------------------------------------------------
 
-# Buffers go between the axi_clk port and the root of its tree until its
-# registers reach the target. Each is legalized before the next arrival
-# is measured, because a weak buffer feels even the short wire to its
-# neighbour in the chain.
+# Tree buffers (sg13g2_buf_16) go between the axi_clk port and the root of
+# its tree until its registers reach the target. Being the core tree's own
+# cell, the padding scales with it across corners, and its strong drive
+# makes its delay depend little on the short wires between the buffers.
+# Each is legalized before the next arrival is measured.
 proc ::balance_axi {target} {
   set root [$::balance_block findInst clkbuf_0_axi_clk]
   if {$root eq "NULL"} {
@@ -329,11 +384,10 @@ proc ::balance_axi {target} {
     set summary [::balance_summary axi_clk]
     set gap [expr {$target - [lindex $summary 2]}]
     puts [format "clock_balance: axi_clk registers mean %.3f ns, %.3f short of clk" [lindex $summary 2] $gap]
-    if {$gap < 0.06} {
+    if {$gap < 0.05} {
       return
     }
-    set master [expr {$gap > 0.2 ? "sg13g2_buf_1" : "sg13g2_buf_2"}]
-    ::balance_insert $input $master clock_axi_pad
+    ::balance_insert $input sg13g2_buf_16 clock_axi_pad
     detailed_placement
     ::balance_update
   }

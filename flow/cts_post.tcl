@@ -8,6 +8,8 @@ source $::env(HLR_ROOT)/flow/clock_balance.tcl
 # Register leaves, SRAM clocks and axi_clk
 # ---------------------------------------------------------------
 
+::balance_fanout
+detailed_placement
 estimate_parasitics -placement
 set start [::balance_summary clk]
 set mean  [lindex $start 2]
@@ -18,13 +20,10 @@ puts [format "cts_post: %d clk registers from %.3f to %.3f ns, mean %.3f" \
 set mean [lindex [::balance_summary clk] 2]
 ::balance_srams $::sram_clock_pins [expr {$mean - 0.45}]
 
-# The placement estimate puts the core tree later than the routed
-# extraction does (0.14 to 0.18 ns at the slow corner on run route-3),
-# and the compact axi_clk padding within 0.02 ns. The padding also scales
-# down more at the fast corner, being all cells. Aiming 0.10 ns before the
-# estimated mean lands the routed trees about 0.05 ns apart at the slow
-# corner and about as far the other way at the fast one.
-::balance_axi [expr {$mean - 0.10}]
+# The padding and the core tree are built of the same buffer and wire, so
+# the placement estimate errs alike on both, and the aim is the estimated
+# register mean itself.
+::balance_axi $mean
 
 detailed_placement
 check_placement -verbose

@@ -49,12 +49,6 @@ from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "board resets, asserted asynchronously, synchronized in their own domain"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "axi_rst_n"]
-modes  = ["shift"]
-reason = "scan mode bypasses the reset synchronizers"
-
 # ---------------------------------------------------------------
 # Scan inserted in the flow
 # ---------------------------------------------------------------
