@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan global_place place cts route final gds check_floorplan check_floorplan_bad \
+.PHONY: synth floorplan global_place place cts route final gds picture check_floorplan check_floorplan_bad \
         handoff handoff_views
 
 # ---------------------------------------------------------------
@@ -92,6 +92,11 @@ final: route
 
 gds: final
 	$(ORFS) gds
+
+# Picture of the routed design, logic cells and clock tree cells
+picture:
+	HLR_DEF=$(FLOW_RESULTS)/6_final.def HLR_PICTURE=$(FLOW_BUILD)/ijssel_hlr_routed.png \
+	HLR_LEFS="$(FLOW_LEFS)" klayout -zz -r $(FLOW_ROOT)/flow/picture.py
 
 # ---------------------------------------------------------------
 # Hand-off views

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# picture.py  Layout picture of the placed design, run by klayout
+# picture.py  Layout picture of a placed or routed design
 # ---------------------------------------------------------------
 
 import os
@@ -36,7 +36,7 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("ijssel_hlr")
 layers = {name: layout.layer(number, 0, name) for number, name in
-          enumerate(["die", "cell", "macro", "keep_out", "pin"], start=1)}
+          enumerate(["die", "cell", "macro", "keep_out", "pin", "clock"], start=1)}
 
 
 def add_box(layer, x1, y1, x2, y2):
@@ -51,11 +51,15 @@ for entry in components.split(";"):
     found = placement.search(entry)
     if not found or found.group(2) not in sizes:
         continue
-    master, x, y, orient = found.group(2), float(found.group(3)) / units, float(found.group(4)) / units, found.group(5)
+    name, master = found.group(1), found.group(2)
+    x, y, orient = float(found.group(3)) / units, float(found.group(4)) / units, found.group(5)
+    if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+        continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
-    add_box("macro" if master.startswith("RM_") else "cell", x, y, x + width, y + height)
+    kind = "macro" if master.startswith("RM_") else "clock" if name.startswith(("clkbuf_", "clock_")) else "cell"
+    add_box(kind, x, y, x + width, y + height)
 
 blockages = text[text.index("\nBLOCKAGES"):text.index("\nEND BLOCKAGES")] if "\nBLOCKAGES" in text else ""
 for box in re.findall(r"RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", blockages):
@@ -78,7 +82,8 @@ view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
-colors = {"die": 0x000000, "cell": 0x9ab0d0, "macro": 0x404040, "keep_out": 0xf0c040, "pin": 0xd00000}
+colors = {"die": 0x000000, "cell": 0x9ab0d0, "macro": 0x404040, "keep_out": 0xf0c040, "pin": 0xd00000,
+          "clock": 0x20a020}
 for name, color in colors.items():
     properties = pya.LayerPropertiesNode()
     properties.source = f"{list(layers).index(name) + 1}/0@{index + 1}"
