@@ -20,10 +20,11 @@ puts [format "cts_post: %d clk registers from %.3f to %.3f ns, mean %.3f" \
 set mean [lindex [::balance_summary clk] 2]
 ::balance_srams $::sram_clock_pins [expr {$mean - 0.45}]
 
-# The padding and the core tree are built of the same buffer and wire, so
-# the placement estimate errs alike on both, and the aim is the estimated
-# register mean itself.
-::balance_axi $mean
+# The placement estimate puts both trees later than the routed extraction
+# does, the core tree by more: with the aim at the estimated register mean,
+# axi_clk arrived 0.18 ns after clk at the slow corner and 0.06 ns at the
+# fast one once routed. Aiming 0.10 ns early centres both corners.
+::balance_axi [expr {$mean - 0.10}]
 
 detailed_placement
 check_placement -verbose
