@@ -9,8 +9,9 @@ ijssel-hlr Runs
 1. Run table
 ============
 
-Each run below was made by the project flow (``make global_place`` or
-``make gds`` with ``FLOW_CORES`` pinned) from the commit named. place-3 ran
+Each run below was made by the project flow (``make global_place``,
+``make gds`` or ``make signoff``, with ``FLOW_CORES`` pinned) from the commit
+named. place-3 ran
 at 4 threads and the others at 8. place-4 is the CI run of ``.ci/run`` on a
 clean clone, with the flow settings as committed. Timing is at
 the slow corner (1.08 V, 125 C) with 5% derates and the specified
@@ -30,6 +31,10 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    place-3    451ba92   global place +0.106     0.000     n/a       n/a        n/a       1.039
    route-2    451ba92   finish (GDS) -0.06 (3)  -0.09 (3) met (3)   0          0 (2)     1.039
    place-4    83c50cf   global place +0.398     0.000     n/a       n/a        n/a       1.039
+   route-3    8c31404   finish (GDS) +0.30 (3)  0.000 (3) met (3)   0          0 (2)     1.039
+   signoff-1  8c31404   sign-off     +0.172 (4) 0.000 (4) -0.400(5) 0          0 (6)     1.169 (7)
+   route-4    e782e63   finish (GDS) -0.57 (3)  -3.08 (3) met (3)   0          0 (2)     1.044
+   signoff-2  e782e63   sign-off     -0.979 (4) -13.18(4) -0.004    0          0 (6)     1.179 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -42,10 +47,24 @@ later in 451ba92.
 Note (3): the flow's finishing report, with its own extraction, and its hold
 violation count over both corners.
 
+Note (4): sign-off timing of route-3, functional mode, slow corner with
+maximum RC. Functional hold was +0.015 ns at the fast corner.
+
+Note (5): the worst hold of any mode, in shift mode at the fast corner
+(``axi_rst_n`` through the reset bypass), fixed for route-4.
+
+Note (6): sign-off DRC with the kit's deck, and 0 router violations in the
+sign-off routing check.
+
+Note (7): cell area of the routed design including the SRAMs, from sign-off
+(0.741 mm2 of standard cells and 0.428 mm2 of SRAMs).
+
 2. Records
 ==========
 
 The runs that decided something have records beside this table:
 ``synth-1.rst`` (cell count and the bisection depth), ``place-2.rst`` (the
 last bisection step), ``route-1.rst`` (the first trial route) and
-``route-2.rst`` (the first full run to GDS).
+``route-2.rst`` (the first full run to GDS), ``route-3.rst`` (the clock plan
+on the tree and the first full sign-off, signoff-1) and ``route-4.rst`` (the
+first ``make signoff`` from a clean checkout, signoff-2).

@@ -10,6 +10,10 @@ cd "$(dirname "$0")/.."
 results="$1"
 extra="${2:-}"
 out=build/stall
+# A run with an extra constraint file writes apart, to keep the report
+if [ -n "${extra}" ]; then
+  out=build/stall/extra
+fi
 mkdir -p "${out}"
 
 status=0
