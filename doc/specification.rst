@@ -742,20 +742,22 @@ and the SRAM input hold, and both bind at the slow corner.
 12.4 axi_clk
 ------------
 
-Buffers are placed between the ``axi_clk`` port and the root of its tree
-until the ``axi_clk`` register mean reaches its aim, sg13g2_buf_1 while the
-gap is more than 0.2 ns and sg13g2_buf_2 after that. Each buffer is legalized
-before the next measurement, because a weak buffer feels even the short wire
-to its neighbour. The padding stops within 0.06 ns of the aim, and the flow
-stops when it does not converge in 40 buffers.
+Tree buffers (sg13g2_buf_16) are placed between the ``axi_clk`` port and
+the root of its tree until the ``axi_clk`` register mean reaches its aim.
+Being the core tree's own cell, the padding scales with that tree across
+corners, and its strong drive makes its delay depend little on the short
+wires between the buffers. Each buffer is legalized before the next
+measurement. The padding stops within 0.05 ns of the aim, and the flow stops
+when it does not converge in 40 buffers.
 
-The aim is 0.10 ns before the estimated ``clk`` register mean. The placement
-estimate puts the core tree later than the routed extraction does, by 0.14 to
-0.18 ns at the slow corner, and the compact padding within 0.02 ns. The
-padding is all cells and shrinks more than the core tree at the fast corner.
-The aim therefore lands the routed trees about 0.05 ns apart at the slow
-corner and about as far the other way at the fast one, inside the 0.15 ns
-match at both.
+The aim is 0.10 ns before the estimated ``clk`` register mean, because the
+placement estimate puts the core tree later than the routed extraction does.
+With the aim at the mean, a trial routed ``axi_clk`` 0.18 ns after ``clk`` at
+the slow corner and 0.06 ns at the fast one.
+
+Before any of these edits, a tree net that the tree builder left with more
+than 8 loads is split. Its loads are grouped by position into groups of at
+most 8, and each group gets an sg13g2_buf_16 at its centre.
 
 12.5 Targets and report
 -----------------------
