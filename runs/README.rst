@@ -35,6 +35,8 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    signoff-1  8c31404   sign-off     +0.172 (4) 0.000 (4) -0.400(5) 0          0 (6)     1.169 (7)
    route-4    e782e63   finish (GDS) -0.57 (3)  -3.08 (3) met (3)   0          0 (2)     1.044
    signoff-2  e782e63   sign-off     -0.979 (4) -13.18(4) -0.004    0          0 (6)     1.179 (7)
+   route-5    d6b60ca   finish (GDS) -0.12 (3)  -0.20 (3) 3 (3)     0          0 (2)     1.044
+   signoff-3  d6b60ca   sign-off     -0.459 (4) -2.41 (4) -0.085    0          0 (6)     1.179 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -45,10 +47,12 @@ commit a239beb with interim edits to ``hlr_knee.sv`` that were committed
 later in 451ba92.
 
 Note (3): the flow's finishing report, with its own extraction, and its hold
-violation count over both corners.
+violation count over both corners (met where it is 0).
 
-Note (4): sign-off timing of route-3, functional mode, slow corner with
-maximum RC. Functional hold was +0.015 ns at the fast corner.
+Note (4): sign-off timing of the route run above it, functional mode, slow
+corner with maximum RC. The hold column of a sign-off row is the worst hold of
+any mode and corner. signoff-1 had +0.015 ns of functional hold at the fast
+corner.
 
 Note (5): the worst hold of any mode, in shift mode at the fast corner
 (``axi_rst_n`` through the reset bypass), fixed for route-4.
@@ -67,4 +71,6 @@ The runs that decided something have records beside this table:
 last bisection step), ``route-1.rst`` (the first trial route) and
 ``route-2.rst`` (the first full run to GDS), ``route-3.rst`` (the clock plan
 on the tree and the first full sign-off, signoff-1) and ``route-4.rst`` (the
-first ``make signoff`` from a clean checkout, signoff-2).
+first ``make signoff`` from a clean checkout, signoff-2) and ``route-5.rst``
+(the ``make signoff`` run of the current flow, signoff-3, whose figures
+``runs/signoff.csv`` holds).
