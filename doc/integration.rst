@@ -96,9 +96,9 @@ The SPEF comes from the flow's OpenRCX extraction with the platform's single
 rule set, which serves every corner. The SDC of each mode is the mode's
 constraints with the scan port budgets, read on the routed database and
 written again by ``write_sdc`` at the slow corner. In the source constraints
-the port budgets are placed at the mean clock arrival through a helper.
-The written files hold the result as plain delays referred to the register
-clock pin that the helper chose, so they can be read without it when the
+the port budgets are placed at the mean clock arrival by the procedures of
+the sign-off command's SDC library. The written files hold the result as
+plain delays referred to the register clock pin that those procedures chose, so they can be read without it when the
 block's netlist and SPEF are timed.
 
 3. Supplies
