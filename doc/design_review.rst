@@ -213,3 +213,238 @@ each 256 x 256 parent into registers during the knee pass and writes nothing
 into the banks. No coarse word can then be left in a bank, so the second
 half of R4's case is removed at its cause, and the first-line write covers
 the first half.
+
+5. Registered AXI request
+=========================
+
+5.1 Change
+----------
+
+Sign-off of route-5 missed setup at the slow corner by 0.459 ns on 13 paths
+from ``u_axi_slave.request_address`` on ``axi_clk`` through the address
+decode and the register read multiplexer into ``u_regs.response_read_data``
+on ``clk``. A path between the two clocks has one core period less 0.5 ns of
+uncertainty. The register block now registers the request flag and its
+payload on ``clk`` (``access_request``, ``access_write``, ``access_address``,
+``access_write_data`` and ``access_strobe``) and decodes from these copies.
+A register access and a curve write take one ``axi_clk`` cycle longer. The
+change touches the register block, the ijssel-hlr Specification, section
+3.1, and the ijssel-hlr Interface, section 5.1.
+
+The change was reviewed like the plan, by working cases through it. It was
+read against the requirements, the clocking, reset and crossing rules of
+the plan, faults R6 and R7 above, the Specification, sections 3, 6 and 7,
+and the Interface, sections 2.4, 5, 6 and 7, together with the AXI front end
+as it meets the changed register block.
+
+5.2 Runs
+--------
+
+The runs listed below were made on the changed RTL. Synthesis, placement,
+routing and sign-off timing of the change were not run, and neither were
+gate simulation, coverage, mutants or the crossings check.
+
+.. list-table:: Runs on the change
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/ijssel_hlr.toml --only lock,design,bench``
+     - PASS, all 11 bench runs with no mismatch
+   * - Four-state check of the control outputs after reset (Icarus,
+       ``tb/ijssel_hlr_xcheck_tb.sv``)
+     - XCHECK PASS
+   * - Directed top-level simulation (Icarus) on the changed and on the
+       previous register block, outside the bench
+     - Response edges and back-to-back rates, an AXI reset swept over a
+       register write and over a waiting curve write, a core reset swept
+       over a register read and over its release
+   * - The bench with the payload load enable removed (Verilator, the same
+       11 runs)
+     - All pass with the same summaries (A3)
+   * - OpenROAD timing of the route-5 database on its slow and fast
+       extraction
+     - Composition of the paths between the clocks (A1, A4)
+
+The directed simulation gave the figures below, with no pixel reads on the
+curve and the ready inputs held high. Edge h is the ``axi_clk`` edge at which
+the address transfers.
+
+.. list-table:: AXI response edges and rates
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Access
+     - Response valid, before
+     - Response valid, after
+     - Back to back, before (axi_clk cycles)
+     - Back to back, after (axi_clk cycles)
+   * - Register read or write
+     - h + 1
+     - h + 2
+     - 4
+     - 5
+   * - Unmapped or unaligned address
+     - h + 1
+     - h + 2
+     -
+     -
+   * - Curve write
+     - h + 2
+     - h + 3
+     - 5
+     - 6
+   * - Curve read
+     - h + 3
+     - h + 3
+     - 6
+     - 6
+   * - Any access with the core in reset
+     - h
+     - h
+     -
+     -
+
+The edges after the change match the Interface, section 5.1. Loading all
+four curves takes 1,024 writes of 6 ``axi_clk`` cycles, about 102 us, which
+fits easily in the 1.33 ms vertical blanking of 1080p30. R6 still holds,
+because the hold registers are untouched, and the bench's ``test=axi`` made
+24 curve reads during a 1,499-cycle output stall, the slowest in 7
+``axi_clk`` cycles.
+
+The reset cases behaved as the Specification states, apart from A2. An AXI
+reset that put the domain in reset at the transfer edge of a register write
+dropped the write. One that did so one to six edges later found the write
+carried out whole, at the latest at the edge at which the domain entered
+reset. The first read after each release answered OKAY. A core reset whose
+port clear came three ``clk`` edges after the address of a register read
+transferred answered SLVERR, and one that came later returned the correct
+data with OKAY. A read whose address transferred from the fourth
+``axi_clk`` edge after ``rst_n`` rose answered OKAY for a release at either
+phase of ``axi_clk``. No torn write was seen.
+
+5.3 Findings
+------------
+
+The review found the faults listed below. None of them is a functional
+fault of the registered request.
+
+.. list-table:: Review of the registered AXI request
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The Specification, section 3.1, now states that every path between
+       the two clocks runs from register to register with at most a load
+       enable. This holds from ``axi_clk`` to ``clk`` only. From ``clk`` to
+       ``axi_clk``, ``response`` and ``core_ready`` pass through the front
+       end's next-state logic into its state, ``request`` and port ready and
+       valid registers, and ``response_error`` and ``core_ready`` zero
+       ``s_axi_rdata``. On route-5 the path from ``u_regs.core_ready`` to
+       ``u_axi_slave.s_axi_arready`` holds four logic cells, with 1.61 ns of
+       slack at the slow corner.
+     - low
+     - Limit the sentence to the paths from ``axi_clk`` to ``clk``, and
+       state that the paths from ``clk`` to ``axi_clk`` pass the front end's
+       decode within one core period less 0.5 ns.
+     - Sign-off ``slack``
+   * - A2
+     - A curve write is waiting behind pixel reads when the AXI domain
+       enters reset at ``axi_clk`` edge R. The register block sees the request fall
+       one ``clk`` cycle later than before, so the write is still carried
+       out when its SRAM cycle comes at ``clk`` edge R + 1 or R + 2, and it
+       is cancelled only from R + 3 (before the change, from R + 2). The
+       Interface, section 7.3, says that a waiting access is cancelled and
+       not carried out, so a check written from it fails on the new word.
+     - low
+     - State in the Interface, section 7.3, and in the reset table of the
+       Specification, section 3.2, that an access whose SRAM cycle comes by
+       the second ``clk`` edge after the AXI domain enters reset is still
+       carried out, so a curve write cut by an AXI reset leaves its word
+       with either the old or the new value.
+     - ``test=reset_axi`` with a waiting curve write of a new value,
+       checked for old or new (not yet in the bench)
+   * - A3
+     - The load enable of the payload registers serves no function. The
+       payload is read only while ``access_request`` is high, and the front
+       end changes its payload only at the edge at which ``request`` rises
+       or while ``request`` stays low. The bench passed all 11 runs with the
+       enable removed, so 52 enable multiplexers and the fan-out of
+       ``request`` to them add cells that do nothing, and a mutant of the
+       enable cannot be killed.
+     - low
+     - Load the payload registers at every ``clk`` edge.
+     - ``test=axi``, ``test=reset_axi``, sign-off ``mutants``
+   * - A4
+     - The 53 new crossing registers each take a path from ``axi_clk`` with
+       no logic but the enable or the synchronous clear, so each needs hold
+       delay against the 0.5 ns hold uncertainty between the clocks. That
+       is where the delay belongs. On route-5 the worst setup path carried
+       three sg13g2_dlygate4sd3_1 cells (2.10 ns) between
+       ``request_address[12]`` and the read multiplexer, two of them on the
+       register's output for its short paths into ``curve_req`` and its
+       scan neighbour. The paths of the
+       same form from ``response_read_data`` to ``s_axi_rdata`` missed hold
+       by 0.085 ns at the fast corner in sign-off, because the flow repairs
+       on its own extraction, and the new endpoints carry the same risk.
+     - medium
+     - None in the RTL. Hold repair must hold at the sign-off extraction,
+       as for the open hold miss. The Specification, section 13, should
+       give the budget of the paths between the clocks.
+     - Sign-off ``slack`` (setup at slow, hold at fast) on the next routed
+       run
+   * - A5
+     - The Interface table of response edges, section 5.1, leaves out an
+       access while the core is in reset, which answers SLVERR from edge h
+       itself.
+     - low
+     - Add the row.
+     - ``test=reset_core`` (response only, not its edge)
+
+5.4 Verdict
+-----------
+
+The change is accepted. Every path from ``axi_clk`` into the register block
+now ends at a register, and the decode and the read multiplexer run on
+``clk`` alone. The added latency matches the Interface, R6 and R7 hold as
+before, and the resets behave as specified apart from A2. Whether the
+setup miss closes is shown only by the next routed run. Before the change
+lands, the documents must be corrected for A1 and A2, and the table for A5.
+A3 is a one-line change to the RTL that should go in with it. Nothing in the
+RTL has to change for correct function.
+
+5.5 Resolution
+--------------
+
+The findings were resolved as follows before the change was committed.
+
+.. list-table:: Resolution of the findings
+   :header-rows: 1
+   :widths: 8 92
+
+   * - No.
+     - Resolution
+   * - A1
+     - The Specification, section 3.1, now says that a path from ``axi_clk``
+       to ``clk`` passes no logic other than a synchronous clear, and that
+       paths from ``clk`` to ``axi_clk`` pass the front end's state logic.
+   * - A2
+     - The Interface, sections 6 and 7.3, and the reset table of the
+       Specification, section 3.2, state that a curve access whose SRAM
+       cycle comes by the second ``clk`` edge after the AXI domain enters
+       reset is carried out whole. The bench check ``test=reset_axi`` on a
+       cut curve write is not yet written and stays open.
+   * - A3
+     - The payload registers load at every ``clk`` edge.
+   * - A4
+     - Hold repair and the timing ECO after routing work at the sign-off
+       extraction (the Specification, section 13). The result is that of
+       the next routed run.
+   * - A5
+     - The row was added to the Interface table of response edges.

@@ -579,7 +579,24 @@ The responses are listed below.
      - Nothing is written, reads zero
 
 Response latency is not fixed. A curve access waits for a free cycle of its
-SRAM (section 6), and the master must not time out on it.
+SRAM (section 6), and the master must not time out on it. Without that wait,
+``s_axi_rvalid`` or ``s_axi_bvalid`` rises at the edge listed below, where h
+is the edge at which the address transfers, or for a write the later of the
+address and the data.
+
+.. list-table:: Response edges without a wait
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Response valid from edge
+   * - Register read or write, and SLVERR for an unmapped or unaligned
+       address
+     - h + 2
+   * - Curve read or write
+     - h + 3
+   * - Any access while the core is in reset
+     - h
 
 5.2 Register map
 ----------------
@@ -852,7 +869,7 @@ resource, including writes made during video.
    * - Core reset and an AXI access
      - SLVERR (section 7.2).
    * - AXI reset and a curve access waiting for a free cycle
-     - The access is cancelled (section 7.3).
+     - The access is carried out whole or cancelled (section 7.3).
 
 7. Resets
 =========
@@ -970,8 +987,11 @@ register block's access state, and is listed below by phase.
    * - AXI domain in reset
      - A transaction in flight is dropped without a response. A write that
        had already been carried out keeps its effect. A curve access that
-       waits for a free cycle is cancelled and not carried out, and the
-       completion of one already issued is ignored. Registers keep their
+       still waits for a free cycle at the second ``clk`` edge after the
+       domain enters reset is cancelled and not carried out. One that finds
+       its cycle earlier is carried out whole, so the curve word holds its
+       old or its new value. The completion of an access already issued is
+       ignored. Registers keep their
        values, and pixels and the pass-through flow on with the current
        settings.
    * - Release

@@ -78,6 +78,36 @@ module hlr_regs (
   endfunction
 
   // ---------------------------------------------------------------
+  // Request crossing
+  // ---------------------------------------------------------------
+
+  logic        access_request;
+  logic        access_write;
+  logic [14:0] access_address;
+  logic [31:0] access_write_data;
+  logic [3:0]  access_strobe;
+
+  // The request is registered on clk before any decode, so no path from
+  // axi_clk runs through the decode or the read multiplexer.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      access_request <= 1'b0;
+    end else begin
+      access_request <= request;
+    end
+  end
+
+  // Request payload. The AXI side sets it at the edge that raises the
+  // request and holds it until the request falls, so the copy taken with
+  // the request needs no load enable.
+  always_ff @(posedge clk) begin
+    access_write      <= request_write;
+    access_address    <= request_address;
+    access_write_data <= request_write_data;
+    access_strobe     <= request_strobe;
+  end
+
+  // ---------------------------------------------------------------
   // Address decode
   // ---------------------------------------------------------------
 
@@ -100,14 +130,14 @@ module hlr_regs (
     end
   end
 
-  assign start          = running & request & ~response & ~curve_busy;
-  assign register_index = request_address[5:2];
-  assign register_hit   = (request_address[14:6] == 9'd0) & (register_index <= INDEX_FRAME_COUNT);
-  assign curve_hit      = (request_address[14:12] >= 3'd1) & (request_address[14:12] <= 3'd4)
-                        & (request_address[11:10] == 2'd0);
-  assign curve_select   = 2'(request_address[14:12] - 3'd1);
-  assign address_error  = (request_address[1:0] != 2'd0) | ~(register_hit | curve_hit);
-  assign register_write = start & request_write & ~address_error & register_hit;
+  assign start          = running & access_request & ~response & ~curve_busy;
+  assign register_index = access_address[5:2];
+  assign register_hit   = (access_address[14:6] == 9'd0) & (register_index <= INDEX_FRAME_COUNT);
+  assign curve_hit      = (access_address[14:12] >= 3'd1) & (access_address[14:12] <= 3'd4)
+                        & (access_address[11:10] == 2'd0);
+  assign curve_select   = 2'(access_address[14:12] - 3'd1);
+  assign address_error  = (access_address[1:0] != 2'd0) | ~(register_hit | curve_hit);
+  assign register_write = start & access_write & ~address_error & register_hit;
 
   // ---------------------------------------------------------------
   // Settings registers
@@ -130,30 +160,30 @@ module hlr_regs (
     end else if (register_write) begin
       case (register_index)
         INDEX_CTRL: begin
-          if (request_strobe[0]) begin
-            pass_en <= request_write_data[0];
+          if (access_strobe[0]) begin
+            pass_en <= access_write_data[0];
           end
         end
         INDEX_KNEE_RATIO: begin
-          knee_ratio <= 16'(merge_bytes({16'd0, knee_ratio}, request_write_data, request_strobe));
+          knee_ratio <= 16'(merge_bytes({16'd0, knee_ratio}, access_write_data, access_strobe));
         end
         INDEX_KNEE_MIN: begin
-          knee_min <= 16'(merge_bytes({16'd0, knee_min}, request_write_data, request_strobe));
+          knee_min <= 16'(merge_bytes({16'd0, knee_min}, access_write_data, access_strobe));
         end
         INDEX_BLEND: begin
-          blend <= 16'(merge_bytes({16'd0, blend}, request_write_data, request_strobe));
+          blend <= 16'(merge_bytes({16'd0, blend}, access_write_data, access_strobe));
         end
         INDEX_SMOOTH: begin
-          smooth <= 16'(merge_bytes({16'd0, smooth}, request_write_data, request_strobe));
+          smooth <= 16'(merge_bytes({16'd0, smooth}, access_write_data, access_strobe));
         end
         INDEX_LIMIT_R: begin
-          limit_r <= merge_bytes(limit_r, request_write_data, request_strobe);
+          limit_r <= merge_bytes(limit_r, access_write_data, access_strobe);
         end
         INDEX_LIMIT_G: begin
-          limit_g <= merge_bytes(limit_g, request_write_data, request_strobe);
+          limit_g <= merge_bytes(limit_g, access_write_data, access_strobe);
         end
         INDEX_LIMIT_B: begin
-          limit_b <= merge_bytes(limit_b, request_write_data, request_strobe);
+          limit_b <= merge_bytes(limit_b, access_write_data, access_strobe);
         end
         default: begin
         end
@@ -179,7 +209,7 @@ module hlr_regs (
 
   // Write one to clear
   assign geom_err_clear = register_write & (register_index == INDEX_STATUS)
-                        & request_strobe[0] & request_write_data[0];
+                        & access_strobe[0] & access_write_data[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,8 +269,8 @@ module hlr_regs (
   // The access is cancelled, and an acknowledge that still arrives for an
   // access already issued finds the block idle and is ignored.
   assign curve_start  = start & ~address_error & curve_hit;
-  assign curve_cancel = curve_busy & ~request;
-  assign curve_done   = curve_busy & request & curve_ack[curve_owner];
+  assign curve_cancel = curve_busy & ~access_request;
+  assign curve_done   = curve_busy & access_request & curve_ack[curve_owner];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,10 +292,10 @@ module hlr_regs (
 
   always_ff @(posedge clk) begin
     if (curve_start) begin
-      curve_write      <= request_write;
-      curve_address    <= request_address[9:2];
-      curve_write_data <= request_write_data;
-      curve_strobe     <= request_strobe;
+      curve_write      <= access_write;
+      curve_address    <= access_address[9:2];
+      curve_write_data <= access_write_data;
+      curve_strobe     <= access_strobe;
     end
   end
 
@@ -289,7 +319,7 @@ module hlr_regs (
       core_ready <= running;
       if (register_done | curve_done) begin
         response <= 1'b1;
-      end else if (~request) begin
+      end else if (~access_request) begin
         response <= 1'b0;
       end
     end
@@ -299,7 +329,7 @@ module hlr_regs (
   always_ff @(posedge clk) begin
     if (register_done) begin
       response_error     <= address_error;
-      response_read_data <= (address_error | request_write) ? 32'd0 : register_value;
+      response_read_data <= (address_error | access_write) ? 32'd0 : register_value;
     end else if (curve_done) begin
       response_error     <= 1'b0;
       response_read_data <= curve_read_data[curve_owner];
