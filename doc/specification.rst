@@ -98,8 +98,12 @@ The two clocks are listed below.
 coincide with every other rising edge of ``clk``. Both clocks are defined on
 their ports with the same origin and are timed together, so a transfer between
 the AXI front end and the register block is a single-cycle path of the core
-period, with no synchronizer. A signal that crosses from ``clk`` to
-``axi_clk`` is held for at least two core cycles.
+period, with no synchronizer. The register block registers each request on
+``clk`` before it decodes the address, so a path from ``axi_clk`` to ``clk``
+passes no logic other than a synchronous clear. Paths from ``clk`` to
+``axi_clk`` start at the response registers and pass the front end's state
+logic. A signal that
+crosses from ``clk`` to ``axi_clk`` is held for at least two core cycles.
 
 3.2 Resets
 ----------
@@ -136,9 +140,11 @@ reset of one domain alone does.
                                 flight when the reset asserts.
    axi_rst_n   8 axi_clk cycles The AXI outputs are cleared and any transaction in flight
                                 is dropped without a response. The register block cancels
-                                an access that waits for its SRAM and ignores the
-                                completion of one already issued, so no response of an
-                                earlier transaction reaches a later one. Pixels flow on
+                                an access that still waits for its SRAM two core cycles
+                                after the reset asserts, so a curve word holds either
+                                its old or its new value. It ignores the completion of
+                                an access already issued, so no response of an earlier
+                                transaction reaches a later one. Pixels flow on
                                 with the current settings.
    =========== ================ ==========================================================
 
@@ -718,9 +724,13 @@ A leaf is the cell that drives a group of register clock pins. A leaf whose
 registers arrive more than 0.15 ns before the register mean gets a buffer
 ahead of it, sg13g2_buf_2, or sg13g2_dlygate4sd1_1 when it is more than
 0.12 ns short of the window. This repeats for at most four rounds. A late leaf
-is not changed, because each tree level is a single buffer of about 0.12 ns
-and the long wires to the late clusters cost more than removing a level would
-give back. The ``clk`` registers must arrive within 0.3 ns of each other.
+is not changed. The latest registers sit behind gated branches that hang two
+tree levels deeper than the rest. Feeding them from an earlier tree net slows
+every other load of that net when connected directly, and costs about as
+much as the levels it saves when given a buffer of its own, and delaying
+every other group instead raised the insertion delay by 0.23 ns and left the
+spread at 0.44 ns at placement (runs/route-6.rst). The ``clk`` registers must
+arrive within 0.3 ns of each other.
 
 12.3 SRAM clocks
 ----------------
@@ -731,7 +741,8 @@ balance them with the registers. After the register leaves are balanced, each
 SRAM gets its own sg13g2_buf_16 beside its clock pin. The buffer is fed from
 the ungated ``clk`` tree net that brings the pin nearest to 0.45 ns ahead of
 the register mean. Such a net must drive no register, must have fewer than 8
-loads and must lie within 500 um of the pin. Up to four nets are tried, and
+loads and must lie within 500 um of the pin, or within 1,000 um when no net
+lies nearer. Up to four nets are tried, and
 a pin within 0.08 ns of its aim is accepted.
 
 The rule for every SRAM clock pin is the following. At the slow corner it
@@ -781,7 +792,7 @@ parasitics.
 
 ``scripts/clock_report.sh`` reports the number of sinks, the earliest, mean
 and latest arrival and the spread of each group at both corners from the
-routed database and its SPEF. It fails when a group misses a target or has
+routed database and the extraction of each corner (section 12.7). It fails when a group misses a target or has
 no sink.
 
 12.6 Constraints and repair after the tree
@@ -801,19 +812,40 @@ skipped.
 
 .. table:: Repair margins
 
-   =================== ======
-   Margin              Value
-   =================== ======
-   Hold slack          0.1 ns
-   Setup slack         0 ns
-   Slew                20%
-   Capacitance         20%
-   =================== ======
+   =================== ============================= ======================
+   Margin              Placement and global routing  After detailed routing
+   =================== ============================= ======================
+   Hold slack          0.1 ns                        0.05 ns
+   Setup slack         0 ns                          0.02 ns
+   Slew                20%                           20%
+   Capacitance         30%                           30%
+   =================== ============================= ======================
 
 The SRAM inputs allow 0.6 ns of slew, which a long net at the slow corner just
 misses without the slew margin. Hold buffers can take more than 8 loads, so
 the repair of fanout, slew and capacitance runs once more after global
-routing.
+routing, and again after the timing repair on the routed design.
+
+12.7 Parasitics by corner
+-------------------------
+
+Sign-off extracts the routed design with the kit flow's OpenRCX rules and
+scales the capacitance by corner, to 1.12 times nominal at the slow corner
+(maximum RC) and 0.88 times at the fast one (minimum RC). The flow uses the
+same corners throughout. The placement and global-routing estimates take
+the platform's layer values with the capacitance scaled by corner and the
+via resistance of the technology LEF (``flow/parasitics.tcl``). After
+detailed routing the design is extracted with the same rules, each corner
+reads its scaled copy, and the remaining setup, hold and design-rule misses
+are repaired on that extraction (``flow/route_post.tcl``). New and resized
+cells are placed with every other cell locked, and only the nets on them are
+routed again. The final extraction is written per corner as
+``6_final_slow.spef`` and ``6_final_fast.spef``, and the flow reports the
+worst slack of both modes at both corners from them (``make corners``).
+The flow's nominal extraction of route-5 read a worst setup slack of
+-0.12 ns, where sign-off read -0.459 ns. The corner copies of the same
+extraction read -0.459 ns and a hold slack of -0.085 ns at the fast corner,
+exactly as sign-off did.
 
 13. Timing budget
 =================
@@ -903,6 +935,18 @@ ijssel-hlr Interface, section 3. It is listed below before the 5% derate.
 The pass-through budget assumes the first stage by the south pins and the
 second by the north pins, so that the crossing of the die falls on the full
 cycle between them and each port path has only a short wire.
+
+13.6 Paths between the clocks
+------------------------------
+
+A path from ``axi_clk`` to ``clk`` is captured at the ``clk`` edge in the
+middle of the ``axi_clk`` period, so it has one core period less the 0.5 ns of
+uncertainty between the clocks. Each such path runs from a register of the
+AXI front end to a request register of the register block with no logic
+between them (section 3.1). Its hold check is at the common edge, against the
+same 0.5 ns of uncertainty, so each of these paths carries hold delay cells
+of at least 0.5 ns plus the register hold time at the fast corner. The paths
+from the response registers into the AXI front end are checked likewise.
 
 14. Scan
 ========

@@ -321,6 +321,9 @@ proc ::balance_srams {pins target} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
       set best [::balance_choose $sram $target $offset $tried 500]
       if {$best eq "" && $attempt == 1} {
+        set best [::balance_choose $sram $target $offset $tried 1000]
+      }
+      if {$best eq "" && $attempt == 1} {
         error "clock_balance: no tree net near $name"
       }
       if {$best eq ""} {

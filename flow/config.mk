@@ -27,6 +27,10 @@ export ADDITIONAL_TYP_LIBS  = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 
 export CORNERS = slow fast
 
+# Wire estimates and extraction at the sign-off RC corners
+export LAYER_PARASITICS_FILE = $(HLR_ROOT)/flow/parasitics.tcl
+export HLR_RCX_RULES         = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
 # Synthesis maps against the slow corner, at which the clock is met.
 export LIB_FILES      = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
@@ -90,6 +94,8 @@ export SETUP_SLACK_MARGIN     = 0.0
 # wider (an SRAM output reached 68.5 fF of 64 on run route-3 at 20%).
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 30
+export HLR_SLEW_MARGIN        = $(SLEW_MARGIN)
+export HLR_CAP_MARGIN         = $(CAP_MARGIN)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HLR_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(HLR_ROOT)/flow/cts_post.tcl
@@ -102,6 +108,7 @@ export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export PRE_GLOBAL_ROUTE_TCL  = $(HLR_ROOT)/flow/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HLR_ROOT)/flow/global_route_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(HLR_ROOT)/flow/route_post.tcl
 
 # Fill without decap cells, which go in only ahead of detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

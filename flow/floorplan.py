@@ -16,6 +16,12 @@ import sys
 
 UTILIZATION = 0.53
 ASPECT      = 1.3          # core width over height
+
+# The outline was sized from the netlist at RTL freeze (53% at 1.3:1) and
+# is held since, so that the die stays within its area goal after a later
+# RTL change.
+CORE_WIDTH  = 1607.04
+CORE_HEIGHT = 1236.06
 SITE_X      = 0.48
 ROW_Y       = 3.78
 MARGIN_X    = 9.60         # core to die, 20 sites
@@ -58,10 +64,6 @@ def snap_down(value, step):
 
 def snap_up(value, step):
     return math.ceil(value / step - 1e-9) * step
-
-
-def snap_near(value, step):
-    return round(value / step) * step
 
 
 def lef_sizes(paths):
@@ -239,9 +241,8 @@ def main():
     # Outline
     # ---------------------------------------------------------------
 
-    core_area = (cell_area + macro_area) / UTILIZATION
-    width  = snap_near(math.sqrt(core_area * ASPECT), SITE_X)
-    height = snap_near(width / ASPECT, ROW_Y)
+    width  = CORE_WIDTH
+    height = CORE_HEIGHT
     utilization = (cell_area + macro_area) / (width * height)
     die  = [0.0, 0.0, round(width + 2 * MARGIN_X, 3), round(height + 2 * MARGIN_Y, 3)]
     core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + width, 3), round(MARGIN_Y + height, 3)]

@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 export TMPDIR ?= /tmp
 
-.PHONY: synth floorplan global_place place cts route final gds picture check_floorplan check_floorplan_bad \
+.PHONY: synth floorplan global_place place cts route final gds corners picture check_floorplan check_floorplan_bad \
         handoff handoff_views
 
 # ---------------------------------------------------------------
@@ -92,6 +92,16 @@ final: route
 
 gds: final
 	$(ORFS) gds
+	$(MAKE) --no-print-directory -C $(FLOW_ROOT) corners
+
+# Final timing at the sign-off corners, by mode, and the SPEF of each corner
+corners:
+	rm -f $(FLOW_BUILD)/reports/6_corners_*.rpt
+	for mode in func shift; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/final_corners.tcl HLR_MODE=$$mode \
+	    RUN_LOG_NAME_STEM=6_corners_$$mode > /dev/null || exit 1; \
+	done
+	cat $(FLOW_BUILD)/reports/6_corners_func.rpt $(FLOW_BUILD)/reports/6_corners_shift.rpt
 
 # Picture of the routed design, logic cells and clock tree cells
 picture:
@@ -104,18 +114,26 @@ picture:
 
 HANDOFF_SOURCE ?= 6_final
 HANDOFF_DIR    ?= $(FLOW_ROOT)/build/handoff
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_ROUTED  = $(filter 6_%,$(HANDOFF_SOURCE))
 HANDOFF_INPUTS  = $(FLOW_RESULTS)/$(HANDOFF_SOURCE).odb \
-                  $(if $(filter 6_%,$(HANDOFF_SOURCE)),$(addprefix $(FLOW_RESULTS)/$(HANDOFF_SOURCE).,gds spef)) \
+                  $(if $(HANDOFF_ROUTED),$(addprefix $(FLOW_RESULTS)/$(HANDOFF_SOURCE),.gds .spef _slow.spef _fast.spef)) \
                   $(addprefix $(FLOW_ROOT)/constraints/ijssel_hlr_,func.sdc shift.sdc scan.sdc)
 
 HANDOFF = HLR_ROOT=$(FLOW_ROOT) HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_SOURCE=$(HANDOFF_SOURCE) \
-          HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) openroad -no_init -no_splash -threads 4 -exit
+          HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_PYTHON=$(HANDOFF_PYTHON) \
+          openroad -no_init -no_splash -threads 4 -exit
+
+# The load sessions see the delivery and the kit alone.
+HANDOFF_LOAD = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_LEFS="$(FLOW_LEFS)" \
+               HANDOFF_ROUTED=$(if $(HANDOFF_ROUTED),1,0) openroad -no_init -no_splash -threads 4 -exit
 
 handoff: gds
 	$(MAKE) --no-print-directory -C $(FLOW_ROOT) handoff_views
 
 # Views from the results as they stand. An earlier HANDOFF_SOURCE (for
-# example 3_place) gives models on estimated parasitics and ideal clocks.
+# example 3_place) gives models on estimated parasitics and ideal clocks,
+# and no GDS or SPEF.
 handoff_views:
 	@for input in $(HANDOFF_INPUTS); do \
 	  [ -s $$input ] || { echo "handoff: $$input is missing"; exit 1; }; done
@@ -123,11 +141,22 @@ handoff_views:
 	mkdir -p $(HANDOFF_DIR)/logs
 	HANDOFF_STEP=abstract $(HANDOFF) -log $(HANDOFF_DIR)/logs/abstract.log $(FLOW_ROOT)/flow/handoff.tcl
 	for corner in slow typ fast; do \
-	  HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(HANDOFF) -log $(HANDOFF_DIR)/logs/model_$$corner.log $(FLOW_ROOT)/flow/handoff.tcl || exit 1; \
+	  HANDOFF_STEP=model HANDOFF_CORNER=$$corner $(HANDOFF) -log $(HANDOFF_DIR)/logs/model_$$corner.log \
+	    $(FLOW_ROOT)/flow/handoff.tcl || exit 1; \
 	done
-	$(if $(filter 6_%,$(HANDOFF_SOURCE)),cp $(FLOW_RESULTS)/$(HANDOFF_SOURCE).gds $(HANDOFF_DIR)/ijssel_hlr.gds)
-	$(if $(filter 6_%,$(HANDOFF_SOURCE)),cp $(FLOW_RESULTS)/$(HANDOFF_SOURCE).spef $(HANDOFF_DIR)/ijssel_hlr.spef)
+	$(if $(HANDOFF_ROUTED),cp $(FLOW_RESULTS)/$(HANDOFF_SOURCE).gds $(HANDOFF_DIR)/ijssel_hlr.gds)
+	$(if $(HANDOFF_ROUTED),cp $(FLOW_RESULTS)/$(HANDOFF_SOURCE)_slow.spef $(HANDOFF_DIR)/ijssel_hlr_max.spef)
+	$(if $(HANDOFF_ROUTED),cp $(FLOW_RESULTS)/$(HANDOFF_SOURCE).spef $(HANDOFF_DIR)/ijssel_hlr_typ.spef)
+	$(if $(HANDOFF_ROUTED),cp $(FLOW_RESULTS)/$(HANDOFF_SOURCE)_fast.spef $(HANDOFF_DIR)/ijssel_hlr_min.spef)
 	for mode in func shift; do \
-	  HANDOFF_STEP=constraints HANDOFF_MODE=$$mode $(HANDOFF) -log $(HANDOFF_DIR)/logs/constraints_$$mode.log $(FLOW_ROOT)/flow/handoff.tcl || exit 1; \
+	  HANDOFF_STEP=constraints HANDOFF_MODE=$$mode $(HANDOFF) -log $(HANDOFF_DIR)/logs/constraints_$$mode.log \
+	    $(FLOW_ROOT)/flow/handoff.tcl || exit 1; \
 	done
+	HANDOFF_VIEW=model $(HANDOFF_LOAD) -log $(HANDOFF_DIR)/logs/load_model.log $(FLOW_ROOT)/scripts/load_views.tcl
+	for mode in func shift; do \
+	  HANDOFF_VIEW=netlist HANDOFF_MODE=$$mode $(HANDOFF_LOAD) -log $(HANDOFF_DIR)/logs/load_netlist_$$mode.log \
+	    $(FLOW_ROOT)/scripts/load_views.tcl || exit 1; \
+	done
+	@if grep -H "WARNING" $(HANDOFF_DIR)/logs/load_*.log; then \
+	  echo "handoff: the views do not load without warnings"; exit 1; fi
 	HANDOFF_STEP=manifest $(HANDOFF) -log $(HANDOFF_DIR)/logs/manifest.log $(FLOW_ROOT)/flow/handoff.tcl

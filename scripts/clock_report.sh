@@ -14,7 +14,7 @@ mkdir -p "${out}"
 status=0
 for corner in slow fast; do
   HLR_ODB="${results}/6_final.odb" \
-  HLR_SPEF="${results}/6_final.spef" \
+  HLR_SPEF="${results}/6_final_${corner}.spef" \
   HLR_CORNER="${corner}" \
   HLR_SDC="constraints/ijssel_hlr_func.sdc constraints/ijssel_hlr_scan.sdc" \
   HLR_REPORT="${out}/clock_${corner}.rpt" \

@@ -17,7 +17,7 @@ set memory  [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 # Design and parasitics
 # ---------------------------------------------------------------
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${cells}.lib
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_${memory}.lib
 }
@@ -25,7 +25,8 @@ read_db $::env(HLR_ODB)
 if {$::env(HLR_SPEF) ne ""} {
   read_spef $::env(HLR_SPEF)
 } else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set ::env(HLR_RC_CORNER) $corner
+  source [file dirname [info script]]/../flow/parasitics.tcl
   estimate_parasitics -placement
 }
 

@@ -6,7 +6,7 @@
 # Usage: scripts/signoff.sh   (make signoff)
 # Exits with 0 only when sign-off passes and every project check passes.
 # SIGNOFF_ARGS adds options to the sign-off run (--record renews
-# runs/signoff.csv).
+# runs/signoff.csv). HLR_RUN names the run in the stall path report.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -14,6 +14,7 @@ summary=build/signoff/summary.txt
 mkdir -p build/signoff
 : > "${summary}"
 status=0
+export HLR_RUN="${HLR_RUN:-$(git rev-parse --short HEAD)}"
 
 # A project check that fails is still open when signoff/pending lists it.
 step() {
@@ -44,6 +45,8 @@ step handoff         make handoff_views
 # Sign-off
 # ---------------------------------------------------------------
 
+# The sign-off run refuses a folder that holds files of another run
+rm -rf build/signoff/ijssel_hlr
 step signoff_run     signoff run signoff/ijssel_hlr.toml -j "${FLOW_CORES:-8}" ${SIGNOFF_ARGS:-}
 tail -1 build/signoff/signoff_run.log | tee -a "${summary}"
 

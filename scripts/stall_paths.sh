@@ -4,6 +4,8 @@
 # ---------------------------------------------------------------
 #
 # Usage: scripts/stall_paths.sh RESULTS_FOLDER [EXTRA_SDC]
+# The parasitics are those that the sign-off run extracted, at maximum RC
+# for the slow corner and minimum RC for the fast one (HLR_PARASITICS).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -16,10 +18,20 @@ if [ -n "${extra}" ]; then
 fi
 mkdir -p "${out}"
 
+parasitics="${HLR_PARASITICS:-build/signoff/ijssel_hlr/parasitics}"
+run="${HLR_RUN:-$(git rev-parse --short HEAD 2>/dev/null || echo unknown)}"
+
 status=0
 for corner in slow fast; do
+  spef="${parasitics}/$(case ${corner} in slow) echo slow_1p08V_125C;; fast) echo fast_1p32V_m40C;; esac).spef"
+  if [ ! -s "${spef}" ]; then
+    echo "stall paths (${corner}): ${spef} is missing"
+    status=1
+    continue
+  fi
   HLR_ODB="${results}/6_final.odb" \
-  HLR_SPEF="${results}/6_final.spef" \
+  HLR_SPEF="${spef}" \
+  HLR_RUN="${run}" \
   HLR_CORNER="${corner}" \
   HLR_SDC="constraints/ijssel_hlr_func.sdc constraints/ijssel_hlr_scan.sdc ${extra}" \
   HLR_REPORT="${out}/stall_paths_${corner}.rpt" \

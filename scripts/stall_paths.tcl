@@ -4,11 +4,13 @@
 #
 # openroad -exit -no_splash scripts/stall_paths.tcl, with the environment
 #   HLR_ODB     routed database
-#   HLR_SPEF    parasitics of that database
+#   HLR_SPEF    sign-off parasitics of that database at this corner
 #   HLR_CORNER  slow or fast, one corner a session
 #   HLR_SDC     SDC files, the functional mode first
 #   HLR_REPORT  report file
-# Exits with 1 when a stall path misses, or when no stall path is found.
+#   HLR_RUN     name of the run, for the report's title
+# Exits with 1 when a stall path misses, or when a check finds no path to
+# a clock gate, an SRAM pin or a register.
 
 set corner  $::env(HLR_CORNER)
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -19,7 +21,7 @@ set memory  [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 # Design and parasitics
 # ---------------------------------------------------------------
 
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${cells}.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${cells}.lib
 foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_${memory}.lib
 }
@@ -43,7 +45,8 @@ if {[llength $starts] < 2} {
 }
 
 set report [open $::env(HLR_REPORT) w]
-puts $report "Stall paths, corner $corner, from [llength $starts] registers"
+puts $report "Stall paths of run $::env(HLR_RUN), corner $corner, from [llength $starts] registers"
+puts $report "Parasitics $::env(HLR_SPEF)"
 puts $report [format "%-10s %-8s %10s  %s" check kind slack endpoint]
 
 set failed 0
@@ -77,13 +80,27 @@ puts $report "Worst slack by check and endpoint kind"
 dict for {key slack} $worst {
   puts $report [format "  %-16s %8.3f ns" $key $slack]
 }
+set empty {}
+foreach check {max min} {
+  foreach kind {gate sram register} {
+    if {![dict exists $worst $check/$kind]} {
+      lappend empty $check/$kind
+    }
+  }
+}
 puts $report "$count path endpoints, $failed with negative slack"
+if {[llength $empty]} {
+  puts $report "No path found for [join $empty {, }]"
+}
 close $report
 
 puts "stall paths ($corner): $count endpoints, $failed with negative slack"
 dict for {key slack} $worst {
   puts [format "  %-16s %8.3f ns" $key $slack]
 }
-if {$count == 0 || $failed > 0} {
+if {[llength $empty]} {
+  puts "stall paths ($corner): no path found for [join $empty {, }]"
+}
+if {$count == 0 || $failed > 0 || [llength $empty]} {
   exit 1
 }
