@@ -18,8 +18,13 @@ sides are given in the ijssel-hlr Specification, section 10, and the size of
 a given build is that of its LEF abstract.
 
 The block runs on two clocks, ``clk`` at 120 MHz and ``axi_clk`` at 60 MHz,
-both supplied by the chip, and has one supply. It is signed off at the slow
-corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
+both supplied by the chip, and has one supply at 1.2 V. Sign-off covers the
+slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
+-40 C) with minimum RC. The block is not yet signed off (section 11).
+
+Figures that depend on a build are given in tables whose title names the
+run they come from, so that they can be replaced from the release run. The
+runs are recorded in the project's run table.
 
 2. Hand-off views
 =================
@@ -29,116 +34,309 @@ corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C).
 
 ``make handoff`` runs the flow to GDS and then writes the views into
 ``build/handoff`` from the final results. ``make handoff_views`` writes them
-from the results as they stand. With ``HANDOFF_SOURCE`` set to an earlier
-stage (for example ``3_place``) it writes models on parasitics estimated from
-the placement, with ideal clocks before the clock tree, and no GDS or SPEF.
-A missing input stops the target. Each view is written by
-``flow/handoff.tcl`` in its own OpenROAD session, with its log in
-``build/handoff/logs``, and ``MANIFEST.txt`` lists every file with its size
-and how it was made. The sign-off reports go with the views.
-``make signoff`` writes them to ``build/signoff/ijssel_hlr``, where
-``report.json`` holds the verdict and the figures.
+from the results as they stand, and a missing input stops it. With
+``HANDOFF_SOURCE`` set to an earlier stage (for example ``3_place``) it writes
+models on parasitics estimated from the placement, with ideal clocks before
+the clock tree, and no GDS or SPEF. Every step runs in an OpenROAD session of
+its own, with its log in ``build/handoff/logs``. ``MANIFEST.txt`` lists every
+view with its size, its SHA-256 checksum and how it was made. The sign-off
+reports go with the views. ``make signoff`` writes them to
+``build/signoff/ijssel_hlr``, where ``report.json`` holds the verdict and the
+figures.
 
 The views are listed below.
 
 .. table:: Hand-off views
 
-   ===================== ============ ===============================================
+   ===================== ============ =====================================================
    File                  View         Made by
-   ===================== ============ ===============================================
-   ijssel_hlr.gds        layout       copy of the flow's final GDS
-   ijssel_hlr.lef        abstract     ``write_abstract_lef -bloat_occupied_layers``
-   ijssel_hlr.v          netlist      ``write_verilog``, without fill and decap cells
-   ijssel_hlr_slow.lib   timing model ``write_timing_model``, slow corner alone
-   ijssel_hlr_typ.lib    timing model ``write_timing_model``, typical corner alone
-   ijssel_hlr_fast.lib   timing model ``write_timing_model``, fast corner alone
-   ijssel_hlr.spef       parasitics   copy of the flow's OpenRCX extraction
+   ===================== ============ =====================================================
+   ijssel_hlr.gds        layout       copy of the flow's final GDS, SRAM layouts merged
+   ijssel_hlr.lef        abstract     ``write_abstract_lef -bloat_occupied_layers``, with
+                                      the obstructions above Metal5 removed
+   ijssel_hlr.v          netlist      ``write_verilog``, without fill, decap and tap cells
+   ijssel_hlr_slow.lib   timing model ``write_timing_model``, slow corner, maximum RC
+   ijssel_hlr_typ.lib    timing model ``write_timing_model``, typical corner, nominal RC
+   ijssel_hlr_fast.lib   timing model ``write_timing_model``, fast corner, minimum RC
+   ijssel_hlr_max.spef   parasitics   OpenRCX extraction, capacitance 1.12 x nominal
+   ijssel_hlr_typ.spef   parasitics   OpenRCX extraction, nominal
+   ijssel_hlr_min.spef   parasitics   OpenRCX extraction, capacitance 0.88 x nominal
    ijssel_hlr_func.sdc   constraints  ``write_sdc``, functional mode
    ijssel_hlr_shift.sdc  constraints  ``write_sdc``, scan shift mode
-   ===================== ============ ===============================================
+   ===================== ============ =====================================================
 
-The abstract blocks every layer that the block uses, Metal1 to TopMetal1, over
-the whole outline apart from the pins. Over the block the chip can therefore
-route only on TopMetal2. The netlist leaves out the fill and decap cells, which
-are found by their LEF class, so it holds every cell with logic and the
-seven SRAMs.
+The netlist leaves out the fill, decap and tap cells, which are found by
+their LEF class, so it holds every cell with logic and the seven SRAMs.
 
-2.2 Timing models
+2.2 Checks of the views
+-----------------------
+
+``make handoff_views`` fails when any of the checks below fails. They hold
+the views to the pin table and to each other. They are the hand-off's own
+checks and do not replace sign-off.
+
+.. table:: Hand-off checks
+
+   =============== =================================================================
+   Step            Fails when
+   =============== =================================================================
+   model           a cell has no timing view at the corner, the corner's SPEF is
+                   missing, or the model lacks clock-to-output, setup or hold arcs
+   constraints     the written SDC runs ``source``, ``read_sdc`` or another command
+                   that reads a file, or names a path outside the delivery
+   load, model     a signal pin lies off its edge, layer or stretch of section 4,
+                   a supply pin has a shape off TopMetal1, the obstructions are
+                   not exactly Metal1 to Metal5, anything is on TopVia2 or
+                   TopMetal2, a Liberty file's pins or directions differ from the
+                   abstract's, or a corner gives no setup, hold or clock-to-output
+                   path through the model
+   load, netlist   the netlist's ports or directions differ from the abstract's,
+                   it holds fill, decap or tap cells or no SRAM, or its SDC does
+                   not define ``clk`` and ``axi_clk``
+   load, any       a load session writes a warning
+   manifest        a view is missing, or the GDS has another top cell, an SRAM
+                   placed a different number of times than in the netlist or
+                   without its Activ and GatPoly shapes, TopMetal1 outside the
+                   abstract's supply pins, or a shape on TopVia2 or TopMetal2
+   =============== =================================================================
+
+The load step reads the delivery as the chip would, in fresh sessions that
+see only the delivery and the kit. The model session reads the technology,
+cell and SRAM LEFs and the abstract, then the three Liberty files, each on a
+corner of its own, and times a small wrapper that holds the block as a cell
+against the clocks of the functional SDC. The two netlist sessions link
+``ijssel_hlr.v`` as the top with the kit's libraries and read a SPEF and an
+SDC on it, functional mode at the slow corner with ``ijssel_hlr_max.spef``
+and shift mode at the fast corner with ``ijssel_hlr_min.spef``. The nominal
+SPEF is not read back. Each session ends its log with the files that it read
+and those that it left to another session. The GDS is read by
+``scripts/gds_macros.py`` in the manifest step, and its counts are written
+into ``MANIFEST.txt``.
+
+2.3 Timing models
 -----------------
 
 Each model is written in a session that has only its own corner's libraries
-loaded. With several corners loaded, the model of one corner would take its
-clock-to-output delays from the slowest. The corners are listed below. The
-fast SRAM models are characterized at -55 C, and the kit provides no fast
-SRAM model at -40 C.
+and parasitics loaded. With several corners loaded, the model of one corner
+would take its clock-to-output delays from the slowest. The corners are
+listed below. The kit has no fast SRAM model at -40 C, so the fast SRAM
+models are those characterized at -55 C.
 
 .. table:: Model corners
 
-   ======= =================== ===================
-   Model   Standard cells      SRAMs
-   ======= =================== ===================
-   slow    1.08 V, 125 C       1.08 V, 125 C
-   typ     1.20 V, 25 C        1.20 V, 25 C
-   fast    1.32 V, -40 C       1.32 V, -55 C
-   ======= =================== ===================
+   ======= =================== =================== ====================
+   Model   Standard cells      SRAMs               Parasitics
+   ======= =================== =================== ====================
+   slow    1.08 V, 125 C       1.08 V, 125 C       ijssel_hlr_max.spef
+   typ     1.20 V, 25 C        1.20 V, 25 C        ijssel_hlr_typ.spef
+   fast    1.32 V, -40 C       1.32 V, -55 C       ijssel_hlr_min.spef
+   ======= =================== =================== ====================
 
-Every model is made on the routed database with its SPEF, the functional and
-scan constraints, and propagated clocks with no source latency. The arcs
+Every model is made on the routed database with the functional and scan
+constraints, and propagated clocks with no source latency. The arcs
 therefore include the block's own clock tree, measured from the ``clk`` and
-``axi_clk`` pins. A model is refused when a cell has no timing view at its
-corner, or when the model lacks clock-to-output, setup or hold arcs. Every
-model is read back before the manifest is written.
+``axi_clk`` pins, and the models carry that tree as clock tree path arcs on
+both pins. The functional constraints drive every input with sg13g2_buf_2,
+which would add the buffer's delay into the clock pin and so into every arc.
+The ``set_driving_cell`` commands are therefore left out while the
+constraints are read, and every input, the clock pins included, is given
+an input transition of 0.1 ns instead. A transition set afterwards would not
+take the place of a driving cell once set, so the command is held back
+rather than overridden.
 
-2.3 Parasitics and constraints
+2.4 Parasitics and constraints
 ------------------------------
 
-The SPEF comes from the flow's OpenRCX extraction with the platform's single
-rule set, which serves every corner. The SDC of each mode is the mode's
-constraints with the scan port budgets, read on the routed database and
-written again by ``write_sdc`` at the slow corner. In the source constraints
-the port budgets are placed at the mean clock arrival by the procedures of
-the sign-off command's SDC library. The written files hold the result as
-plain delays referred to the register clock pin that those procedures chose, so they can be read without it when the
-block's netlist and SPEF are timed.
+The flow extracts once with the kit flow's OpenRCX rules and writes the
+corner files by scaling the capacitance in the SPEF header (``*C_UNIT``),
+1.12 times nominal for the slow corner and 0.88 times for the fast one.
+Resistance stays at nominal.
+
+The SDC of each mode is the mode's constraints with the scan port budgets,
+read on the routed database and written again by ``write_sdc`` at the slow
+corner with ``ijssel_hlr_max.spef``. In the source constraints the port
+budgets are placed at the mean clock arrival by the procedures of the
+sign-off command's SDC library. The written files hold the result as plain
+delays referred to the register clock pins that those procedures chose, so
+they stand alone with the block's netlist and SPEF. They keep the
+constraints' sg13g2_buf_2 driving cells and 20 fF loads.
 
 3. Supplies
 ===========
 
-The block has one VDD and one VSS at 1.2 V. Its supply pins are the vertical
-TopMetal1 straps of its grid, 2.2 um wide and running over the full core
-height, with VDD and VSS each at a 34.2 um pitch. The chip connects to them
-from its TopMetal2 straps, which cross them, and the block places nothing on
-TopMetal2. The SRAM supplies are joined to VDD and VSS inside the block.
+The block has one VDD and one VSS at 1.2 V. The SRAM supplies are joined to
+them inside the block (ijssel-hlr Specification, section 11). The supply pins
+are the vertical TopMetal1 straps of the block's grid, 2.2 um wide and
+running over the full core height. VDD and VSS each repeat at a pitch of
+34.2 um, and each VDD strap lies 17.1 um east of a VSS strap, centre to
+centre, leaving 14.9 um between them. The first VSS strap is centred 6.0 um
+east of the core's west edge.
 
-The Liberty models list VDD and VSS as plain input pins with no capacitance
-and no ``pg_pin`` group. A tool that needs the supplies must take them from the
-LEF abstract.
+The chip connects its TopMetal2 straps, which run horizontally on that layer,
+to the block's straps through TopVia2 wherever a strap of the same net
+crosses. The block places nothing on TopVia2 or TopMetal2. The positions for
+the route-5 outline are listed below, from its abstract.
 
-The block's sign-off holds the static drop inside the block, from its
-TopMetal1 pins, to 3% of 1.2 V on each rail. The drop of the chip's grid up to
-those pins adds to it, and the chip's budget must allow for both.
+.. table:: Supply straps (route-5)
 
-4. Clocks
+   ======= ======= ================ ================== ==================================
+   Net     Straps  First strap (x)  Extent (y)         Other shapes
+   ======= ======= ================ ================== ==================================
+   VDD     47      31.60 to 33.80   from 7.34 to       none
+                                    1243.84 or 1244.25
+   VSS     47      14.50 to 16.70   from 6.93 or 7.34  two pieces 1.64 um wide at x
+                                    to 1243.84         1610.32 to 1611.96, y 6.93 to
+                                                       129.15 and 1118.25 to 1243.84
+   ======= ======= ================ ================== ==================================
+
+Coordinates are in um from the die's lower left corner. The Liberty models
+list VDD and VSS as plain input pins with no capacitance and no ``pg_pin``
+group. A tool that needs the supplies must take them from the LEF abstract.
+
+4. Pins
+=======
+
+The signal pins are placed by interface (ijssel-hlr Specification, section
+10.4). The pins on the west and east edges are on Metal3, and those on the
+south and north edges on Metal2 and Metal4. The pass-through channel, 100 um
+wide, is centred on the die's mid-width. The groups are listed below.
+
+.. table:: Pins by edge
+
+   ====== ================================ ===== ================ ====================================
+   Edge   Ports                            Pins  Layers           Stretch
+   ====== ================================ ===== ================ ====================================
+   west   ``pix_in_*``                     52    Metal3           between statistics banks 0 and 1
+   east   ``pix_out_*``                    40    Metal3           between encoder curves G and R
+   north  ``s_axi_*``, ``axi_clk``,        114   Metal2, Metal4   west of the channel
+          ``axi_rst_n``
+   north  ``fs_out_*``                     130   Metal2, Metal4   inside the channel
+   south  ``fs_in_*``                      130   Metal2, Metal4   inside the channel
+   south  ``clk``, ``rst_n``               2     Metal2, Metal4   the 15 um west of the channel
+   south  ``scan_*``                       18    Metal2, Metal4   west of the clock pins
+   ====== ================================ ===== ================ ====================================
+
+The outline of route-5 is listed below.
+
+.. table:: Outline (route-5)
+
+   ========================== =========================
+   Figure                     Value
+   ========================== =========================
+   Die                        1626.24 x 1251.18 um
+   Core, lower left           9.6, 7.56 um
+   Pass-through channel       x 763.12 to 863.12 um
+   ========================== =========================
+
+The pin positions of the route-5 abstract are listed below, in um from the
+die's lower left corner, by the centre of the pin shapes. All of its pins on
+the south and north edges are on Metal2, except 26 of each pass-through
+group, which are on Metal4.
+
+.. table:: Pin positions (route-5)
+
+   ====== ================================ ===========================
+   Edge   Ports                            Pin centres
+   ====== ================================ ===========================
+   west   ``pix_in_*``                     y 740.46 to 967.26
+   east   ``pix_out_*``                    y 652.26 to 755.58
+   north  ``s_axi_*``, ``axi_clk``,        x 464.16 to 762.72
+          ``axi_rst_n``                    (``axi_clk`` at 656.16)
+   north  ``fs_out_*``                     x 763.68 to 862.56
+   south  ``fs_in_*``                      x 763.68 to 862.56
+   south  ``clk``, ``rst_n``               x 748.32 and 762.72
+   south  ``scan_*``                       x 626.40 to 747.36
+   ====== ================================ ===========================
+
+5. Clocks
 =========
+
+5.1 Clock relation
+------------------
 
 ``axi_clk`` is ``clk`` divided by two outside the block. Its rising edges must
 coincide at the block's pins with every other rising edge of ``clk``. The two
 clocks are timed as synchronous, with the same origin, and the transfers
 between them inside the block have no synchronizer. The constraints give
 ``axi_clk`` a period of exactly twice the core period, 16.666 ns, so that the
-edges do not drift apart, and at the chip it is best defined as a clock
+edges do not drift apart. At the chip it is best defined as a clock
 generated from ``clk`` with a division by two.
 
 The block pads its own ``axi_clk`` root, so that its ``axi_clk`` registers are
 clocked within 0.15 ns of its ``clk`` registers at both corners
-(ijssel-hlr Specification, section 12.4). The chip must therefore deliver the
-two clocks to the pins with the same latency. Any offset between the two pins
-uses up the 0.5 ns of uncertainty that the constraints allow between the
-clocks. ``clk`` enters on the south edge beside the pass-through channel and
-``axi_clk`` on the north edge with the AXI ports. Both clocks must run while
-their resets are asserted.
+(ijssel-hlr Specification, section 12.4). The offset between the two pins is
+the chip's. The constraints time every path between the clocks with 0.5 ns of
+uncertainty, against 0.25 ns for a setup check within ``clk``. The
+difference of 0.25 ns is the offset that the chip may allow between the
+rising edge of ``axi_clk`` and the matching edge of ``clk`` at the block's
+pins, in either direction. Both clocks must run while their resets are
+asserted.
 
-5. Port budgets
+5.2 Insertion delay
+-------------------
+
+The insertion delays of the block's trees are listed below. They are the
+latest rising arrivals at the sinks, measured by the clock report with the
+flow's extraction and with the pins driven by sg13g2_buf_2 as in the
+constraints. That buffer adds about 0.35 ns at the slow corner on the
+``clk`` pin. The timing models carry the same trees from an ideal pin with a
+0.1 ns transition (section 2.3).
+
+.. table:: Clock insertion delay in ns (route-5)
+
+   ================== ======= ======================== ========================
+   Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
+   ================== ======= ======================== ========================
+   clk registers      4965    1.919 / 2.130 / 2.408    0.870 / 0.970 / 1.084
+   clk SRAM pins      7       1.541 / 1.655 / 1.701    0.706 / 0.759 / 0.783
+   clk gates          76      1.263 / 1.519 / 1.901    0.568 / 0.694 / 0.860
+   axi_clk registers  102     2.236 / 2.245 / 2.253    0.999 / 1.007 / 1.014
+   ================== ======= ======================== ========================
+
+The ``clk`` pin carries the wire to the tree root at the die centre, so it
+loads the chip's clock driver far more than ``axi_clk`` does. The pin
+capacitances of the route-5 models are listed below.
+
+.. table:: Clock pin capacitance in pF (route-5)
+
+   ========= ======= =======
+   Pin       Slow    Fast
+   ========= ======= =======
+   clk       0.125   0.131
+   axi_clk   0.029   0.032
+   ========= ======= =======
+
+6. Resets
+=========
+
+``rst_n`` and ``axi_rst_n`` are asynchronous, low-active inputs. Each is
+synchronized in its own clock domain, and inside the block both the assertion
+and the release act synchronously. The chip may assert and release either
+reset at any time, alone or together and in any order, as long as each is held
+for its minimum length. The lengths and the effect of a reset of one domain
+alone are listed below. The ijssel-hlr Specification, section 3.2, and
+ijssel-hlr Interface, section 7, give them in full.
+
+.. table:: Resets
+
+   =========== ================= ==================================================
+   Reset       Minimum length    Reset of this domain alone
+   =========== ================= ==================================================
+   rst_n       8 ``clk`` cycles  ``pix_in_ready``, ``pix_out_valid`` and
+                                 ``fs_out_valid`` are low and pixels in flight are
+                                 dropped. Registers return to their reset values,
+                                 SRAM contents are kept, and an AXI access
+                                 completes with SLVERR while the core is in reset.
+   axi_rst_n   8 ``axi_clk``     The AXI outputs are cleared and a transaction in
+               cycles            flight is dropped without a response. Pixels flow
+                                 on with the current settings.
+   =========== ================= ==================================================
+
+The constraints limit the path from each reset port to the first stage of its
+synchronizer to one period of its clock, and the hold check on that path is
+dropped, because the synchronizer resolves a late edge.
+
+7. Port budgets
 ===============
 
 The external delays below are the block's locked port budgets in functional
@@ -161,25 +359,27 @@ the insertion delay of the block's tree is not charged to the chip.
 
 ``pix_in_ready`` is the output of the pixel input group and ``pix_out_ready``
 the input of the pixel output group. In scan shift every port has 20% of the
-40 ns period. The block meets these budgets with every input driven by
-sg13g2_buf_2 and every output loaded with 20 fF. The timing models carry no
-driving cell, so the chip's own drivers and loads time the ports.
+40 ns period. The block is timed against these budgets with every input
+driven by sg13g2_buf_2 and every output loaded with 20 fF.
 
-6. Resets
-=========
+The Liberty arcs are referred to the block's clock pin, not to the mean
+register arrival. With I the mean insertion delay of the port's clock at
+the block's registers (section 5.2), T the period and U the setup
+uncertainty, a port meets its budget B when
 
-``rst_n`` and ``axi_rst_n`` are asynchronous, low-active inputs. Each is
-synchronized in its own clock domain, and inside the block both the assertion
-and the release act synchronously. The chip may assert and release either
-reset at any time, alone or together and in any order, as long as each is held
-for its minimum length (ijssel-hlr Specification, section 3.2). What a reset
-of each domain does at the ports is given in ijssel-hlr Interface, section 7.
+.. code-block:: text
 
-The constraints limit the path from each reset port to the first stage of its
-synchronizer to one period of its clock, and the hold check on that path is
-dropped, because the synchronizer resolves a late edge.
+   input:   setup arc + I <= T - U - B
+   output:  clock-to-output arc - I <= T - U - B
 
-7. Scan
+The right-hand side is the time inside the block (ijssel-hlr Specification,
+section 13.5). The models carry no 5% derate and are made with the 0.1 ns
+input transition of section 2.3 rather than the driving cell, so they
+differ a little from the block's own timing of its ports. At the chip the
+arcs are used as they are, with the chip's clock arrival at the block's pin,
+and the chip then needs no budget of its own for the block's tree.
+
+8. Scan
 =======
 
 The scan ports are ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
@@ -190,26 +390,108 @@ toggle with the last flip-flop of each chain and may be left open.
 
 In scan shift ``scan_en`` and ``scan_mode`` are 1, both clocks run at 25 MHz in
 phase, and both resets are held released, because ``scan_mode`` bypasses the
-synchronizers. Chains 0 to 6 are on ``clk`` and chain 7 on ``axi_clk``. Their
-lengths follow from the placement and are given in the flow's
-``scan_chains.rpt`` for each build. All scan pins are on the south edge. Only
-the functional and the shift mode are timed, so a capture cycle with
-``scan_mode`` at 1 has no timing mode of its own.
+synchronizers. ``scan_en`` also opens every clock gate. Chains 0 to 6 are on
+``clk`` and chain 7 on ``axi_clk``, so no chain crosses between the clocks
+(ijssel-hlr Specification, section 14). Only the functional and the shift
+mode are timed, so a capture cycle with ``scan_mode`` at 1 has no timing mode
+of its own. The chain lengths follow from the placement and are written to
+the flow's ``scan_chains.rpt``. Those of route-5 are listed below.
 
-8. Limits of the models
-=======================
+.. table:: Scan chains (route-5)
 
-The timing models describe the functional mode alone. Scan shift is timed
-only on the netlist with its SPEF and the shift constraints.
+   ======= ========= =========== =========== ============
+   Chain   Clock     Input       Output      Flip-flops
+   ======= ========= =========== =========== ============
+   0 to 2  clk       scan_in[n]  scan_out[n] 709 each
+   3       clk       scan_in[3]  scan_out[3] 710
+   4, 5    clk       scan_in[n]  scan_out[n] 709 each
+   6       clk       scan_in[6]  scan_out[6] 710
+   7       axi_clk   scan_in[7]  scan_out[7] 102
+   ======= ========= =========== =========== ============
 
-A model gives one delay per arc and corner. Its clock-to-output is the late
-path without the 5% OCV derate of the block's constraints, so a hold check at
-the chip on a block output is optimistic by the spread between the early and
-the late path. Such checks should be made on the netlist and SPEF, or with a
-margin.
+9. Power and static IR drop
+===========================
 
-The models are written without driving cells, and their input pins carry only
-the capacitance of the block's own inputs.
+The power is that of the testbench's sustained workload in functional mode,
+at the typical corner. The static drop is computed inside the block from its
+TopMetal1 pins at that power. The figures are listed below.
 
-The SPEF comes from one extraction rule set, and the typical model is given
-for reference. The block is signed off at the slow and fast corners alone.
+.. table:: Power and static drop (signoff-3, route-5 database)
+
+   ========================== =========================
+   Figure                     Value
+   ========================== =========================
+   Total power                78.2 mW
+   Clock network              35.7 mW
+   Registers                  27.4 mW
+   Combinational logic        6.9 mW
+   SRAMs                      8.2 mW
+   Worst drop, VDD            4.09 mV (0.34%)
+   Worst drop, VSS            4.10 mV (0.34%)
+   ========================== =========================
+
+The block's limit is 3% of 1.2 V (36 mV) on each rail, from its pins down.
+The drop of the chip's grid up to those pins adds to it, so the chip's own
+budget for the path to the block must leave the block's share.
+
+10. Neighbours and keep-out
+===========================
+
+The abstract obstructs Metal1 to Metal5 over the whole outline, and TopMetal1
+holds only the supply straps, which are pins. TopMetal1 between the straps
+is left open in the abstract, so that the chip's TopVia2 can land on the
+straps without meeting an obstruction. TopMetal1 belongs to the block's grid,
+so the chip must keep its own routing off TopMetal1 over the outline, for
+example with a routing blockage on that layer over the instance. Over the
+block the chip routes on TopMetal2 alone.
+
+Inside the outline the block places no cell within 9.6 um of its west and
+east edges or 7.56 um of its south and north edges, and its pins lie on the
+edge itself. A neighbour's cells may therefore abut the outline, but the
+chip must leave room outside each pin stretch of section 4 to reach every
+pin on its own layer. The port budgets of section 7 assume that the
+neighbours' registers sit close to these stretches: the color corrector at
+the west stretch, the output formatter at the east stretch, the AXI master
+at the north stretch and the frame-store bus at both ends of the channel.
+
+The GDS holds no metal fill. Fill that the chip adds inside the outline is
+not in the block's SPEF.
+
+11. Status and limits
+=====================
+
+The block is not signed off. signoff-3, on the route-5 database, failed
+slack alone, and the open items are listed below.
+
+.. table:: Open items (signoff-3, route-5)
+
+   ================================ ========== ===================================
+   Item                             Figure     Paths
+   ================================ ========== ===================================
+   Setup, functional, slow corner   -0.459 ns  13 endpoints, ``axi_clk`` address
+                                               register to ``clk`` read data
+   Hold, both modes, fast corner    -0.085 ns  6 endpoints, ``clk`` read data to
+                                               ``axi_clk`` registers
+   ``clk`` register spread, slow    0.489 ns   target 0.3 ns
+   ================================ ========== ===================================
+
+Both timing misses are on paths between the two clocks, so they leave no
+room for the pin offset of section 5.1 until they are fixed.
+
+The models and checks have the limits below.
+
+* The timing models describe the functional mode alone. Scan shift is timed
+  only on the netlist with its SPEF and the shift constraints.
+* A model gives one delay per arc and corner, without the 5% derate of the
+  block's constraints. A hold check at the chip on a block output is
+  therefore optimistic by the spread between the early and the late path,
+  and should be made on the netlist and SPEF, or with a margin.
+* The typical model is given for reference. The block is signed off at the
+  slow and fast corners alone, and the RC corners scale capacitance only.
+* The abstract carries no antenna data for its pins.
+* The hand-off checks hold the pins on the south and north edges to their
+  stretches, but the pins on the west and east edges only to their edge and
+  layer. The abstract is compared with the GDS on TopMetal1 and TopMetal2
+  alone.
+* The load step reads the views and times the model and the netlist once.
+  Its timing is not a sign-off, and its slack is reported, not judged.

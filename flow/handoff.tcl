@@ -24,20 +24,29 @@ if {![regexp {^([1-6])_} $source -> stage]} {
 set kit_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams    {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 
-#                    stdcell          SRAM
+#                    stdcell          SRAM             parasitics
 set corners {
-  slow  {slow_1p08V_125C  slow_1p08V_125C}
-  typ   {typ_1p20V_25C    typ_1p20V_25C}
-  fast  {fast_1p32V_m40C  fast_1p32V_m55C}
+  slow  {slow_1p08V_125C  slow_1p08V_125C  _slow}
+  typ   {typ_1p20V_25C    typ_1p20V_25C    {}}
+  fast  {fast_1p32V_m40C  fast_1p32V_m55C  _fast}
 }
 
 proc corner_libs {corner} {
   lassign [dict get $::corners $corner] cell_corner sram_corner
-  set libs [list $::kit_libs/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+  set libs [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_corner.lib]
   foreach sram $::srams {
     lappend libs $::kit_libs/sg13g2_sram/lib/${sram}_$sram_corner.lib
   }
   return $libs
+}
+
+# Routed results carry one SPEF per RC corner beside the nominal one.
+proc corner_spef {corner} {
+  set spef $::results/$::source[lindex [dict get $::corners $corner] 2].spef
+  if {![file exists $spef]} {
+    fail "$spef is missing"
+  }
+  return $spef
 }
 
 # Fill, decap and tap masters, found by LEF class
@@ -69,8 +78,42 @@ if {![file exists $database]} {
 if {$step eq "abstract"} {
   read_db $database
   set block [ord::get_db_block]
+  set tech  [[ord::get_db] getTech]
 
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  set lef $out/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # The bloated abstract also covers TopMetal1, where the block has only
+  # its supply straps, which are pins. Obstructions above Metal5 are
+  # dropped, so that the straps stay open to the chip's TopVia2.
+  set top_level [[$tech findLayer Metal5] getRoutingLevel]
+  set channel [open $lef]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set dropped {}
+  set in_obstruction 0
+  set keep 1
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+      set in_obstruction 0
+      set keep 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set keep [expr {[[$tech findLayer $layer] getRoutingLevel] <= $top_level}]
+      if {!$keep} {
+        lappend dropped $layer
+      }
+    }
+    if {$keep} {
+      lappend kept $line
+    }
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+  puts "handoff: abstract obstructions dropped on [expr {[llength $dropped] ? $dropped : {no layer}}]"
 
   set physical_only [physical_only_masters]
   write_verilog -remove_cells $physical_only $out/$design.v
@@ -91,7 +134,7 @@ if {$step eq "constraints"} {
   }
   read_db $database
   if {$stage >= 6} {
-    read_spef $results/$source.spef
+    read_spef [corner_spef slow]
   } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement
@@ -103,7 +146,26 @@ if {$step eq "constraints"} {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
-  write_sdc -no_timestamp $out/${design}_$mode.sdc
+  set sdc $out/${design}_$mode.sdc
+  write_sdc -no_timestamp $sdc
+
+  # The written file must stand alone: no command that reads another file,
+  # and no path outside the delivery.
+  set channel [open $sdc]
+  set number 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {[regexp {^\s*(source|read_sdc|read_liberty|exec|open|load|package)\M} $line -> command]} {
+      fail "$sdc line $number: $command"
+    }
+    foreach {match path} [regexp -all -inline {(?:^|[\s\{\["])((?:/|~|\.\.?/)[^\s\}\]"]*)} $line] {
+      if {[string first $out/ $path] != 0} {
+        fail "$sdc line $number names $path"
+      }
+    }
+  }
+  close $channel
+  puts "handoff: $mode constraints stand alone, $number lines"
 }
 
 # ---------------------------------------------------------------
@@ -139,11 +201,9 @@ if {$step eq "model"} {
 
   # parasitics
   if {$stage >= 6} {
-    set spef $results/$source.spef
-    if {![file exists $spef]} {
-      fail "$spef is missing"
-    }
+    set spef [corner_spef $corner]
     read_spef $spef
+    puts "handoff: $corner parasitics from [file tail $spef]"
     report_parasitic_annotation
   } elseif {$stage >= 3} {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
@@ -155,9 +215,10 @@ if {$step eq "model"} {
   # The constraints place the port budgets at the built tree's mean arrival.
   set ::clock_tree_built [expr {$stage >= 4}]
 
-  # Driving cells are dropped, because write_timing_model would add the
-  # buffer on clk and axi_clk into every clock-to-output and check arc.
-  # The integrator's own drivers time the ports at the top.
+  # Driving cells are left out while the constraints are read, because
+  # write_timing_model would add the buffer on clk and axi_clk into every
+  # clock-to-output and check arc. set_input_transition does not replace
+  # a driving cell once set, so the command itself is held back.
   set ::skipped_drivers 0
   rename set_driving_cell handoff_set_driving_cell
   proc set_driving_cell {args} {
@@ -168,6 +229,11 @@ if {$step eq "model"} {
   rename set_driving_cell {}
   rename handoff_set_driving_cell set_driving_cell
   puts "handoff: $::skipped_drivers set_driving_cell commands left out"
+
+  # Every input, the clocks included, switches in 0.1 ns instead.
+  set input_transition 0.1
+  set_input_transition $input_transition [all_inputs]
+  puts "handoff: input transition $input_transition ns on every input"
 
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -201,43 +267,55 @@ if {$step eq "model"} {
 # ---------------------------------------------------------------
 
 if {$step eq "manifest"} {
-  set spef_note "copy of $source.spef"
-  if {$stage >= 6} {
-    append spef_note ", OpenRCX with the platform's rcx_patterns.rules (one process corner)"
-  }
-  set models "write_timing_model, func and scan SDC, no driving cells, $source"
+  set models "write_timing_model, func and scan SDC, 0.1 ns input transition in place of the driving cells, $source"
   set views [list \
-    $design.gds       "copy of $source.gds" \
-    $design.lef       "write_abstract_lef -bloat_occupied_layers, $source.odb" \
-    $design.v         "write_verilog without fill and decap cells, $source.odb" \
-    ${design}_slow.lib "$models, slow corner alone" \
-    ${design}_typ.lib  "$models, typical corner alone" \
-    ${design}_fast.lib "$models, fast corner alone" \
-    $design.spef      $spef_note \
-    ${design}_func.sdc  "write_sdc of ijssel_hlr_func.sdc and ijssel_hlr_scan.sdc, slow corner" \
-    ${design}_shift.sdc "write_sdc of ijssel_hlr_shift.sdc and ijssel_hlr_scan.sdc, slow corner"]
+    $design.gds          "copy of $source.gds" \
+    $design.lef          "write_abstract_lef -bloat_occupied_layers, $source.odb, no obstruction above Metal5" \
+    $design.v            "write_verilog without fill, decap and tap cells, $source.odb" \
+    ${design}_slow.lib   "$models, slow corner alone, maximum RC" \
+    ${design}_typ.lib    "$models, typical corner alone, nominal RC" \
+    ${design}_fast.lib   "$models, fast corner alone, minimum RC" \
+    ${design}_max.spef   "copy of ${source}_slow.spef, capacitance 1.12 x nominal" \
+    ${design}_typ.spef   "copy of $source.spef, nominal" \
+    ${design}_min.spef   "copy of ${source}_fast.spef, capacitance 0.88 x nominal" \
+    ${design}_func.sdc   "write_sdc of ijssel_hlr_func.sdc and ijssel_hlr_scan.sdc, slow corner" \
+    ${design}_shift.sdc  "write_sdc of ijssel_hlr_shift.sdc and ijssel_hlr_scan.sdc, slow corner"]
 
   set lines {}
   foreach {name producer} $views {
     set path $out/$name
     if {[file exists $path]} {
-      lappend lines [format "%-22s %12d  %s" $name [file size $path] $producer]
+      set checksum [lindex [exec sha256sum $path] 0]
+      lappend lines [format "%-20s %10d  %s  %s" $name [file size $path] $checksum $producer]
     } elseif {$stage < 6 && [file extension $name] in {.gds .spef}} {
-      lappend lines [format "%-22s %12s  %s" $name - "not written, $source has none"]
+      lappend lines [format "%-20s %10s  %-64s  %s" $name - - "not written, $source has none"]
     } else {
       fail "$path is missing"
     }
   }
 
-  # Each model must read back.
-  foreach corner [dict keys $corners] {
-    read_liberty $out/${design}_$corner.lib
+  # The SRAM layouts must be in the GDS, not only their abstracts.
+  set macros {}
+  if {[file exists $out/$design.gds]} {
+    if {[catch {exec $::env(HANDOFF_PYTHON) $root/scripts/gds_macros.py \
+                  $out/$design.gds $out/$design.v $out/$design.lef 2>@1} report]} {
+      puts $report
+      fail "the GDS check failed"
+    }
+    puts $report
+    set macros [split $report \n]
   }
 
   set channel [open $out/MANIFEST.txt w]
   puts $channel "Hand-off views of $design from the flow results of stage $source"
   puts $channel ""
-  puts $channel [format "%-22s %12s  %s" file bytes "made by"]
+  puts $channel [format "%-20s %10s  %-64s  %s" file bytes sha256 "made by"]
   puts $channel [join $lines \n]
+  if {[llength $macros]} {
+    puts $channel ""
+    puts $channel "GDS contents, counted by scripts/gds_macros.py"
+    puts $channel ""
+    puts $channel [join $macros \n]
+  }
   close $channel
 }
