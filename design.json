@@ -66,7 +66,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=backpressure +seed=1",
+      "+test=backpressure_long +seed=1",
+      "+test=backpressure_toggle +seed=2",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_axi",

@@ -62,9 +62,9 @@ The first review found the faults listed below.
      - The pass ends by fetching the first table words of line 0, and the
        input is held until that fetch ends. The line that carries
        ``pix_in_eof`` makes no next-line prefetch.
-     - ``test=backpressure`` (three 128 x 96 frames),
-       ``test=darkbright`` (back-to-back frames), ``gatesim`` from random
-       starts
+     - ``test=backpressure_long`` and ``test=backpressure_toggle`` (three
+       128 x 96 frames each), ``test=darkbright`` (back-to-back frames),
+       ``gatesim`` from random starts
    * - R4
      - Statistics words were merged with the bank's old content. From
        all-ones memory a dark frame read maxima of 65535 and was rolled off.
@@ -369,7 +369,7 @@ fault of the registered request.
        carried out, so a curve write cut by an AXI reset leaves its word
        with either the old or the new value.
      - ``test=reset_axi`` with a waiting curve write of a new value,
-       checked for old or new (not yet in the bench)
+       checked for old or new
    * - A3
      - The load enable of the payload registers serves no function. The
        payload is read only while ``access_request`` is high, and the front
@@ -438,8 +438,10 @@ The findings were resolved as follows before the change was committed.
      - The Interface, sections 6 and 7.3, and the reset table of the
        Specification, section 3.2, state that a curve access whose SRAM
        cycle comes by the second ``clk`` edge after the AXI domain enters
-       reset is carried out whole. The bench check ``test=reset_axi`` on a
-       cut curve write is not yet written and stays open.
+       reset is carried out whole. ``test=reset_axi`` cuts a waiting curve
+       write of a new word eight times, with pixel gaps opening 0 to 7
+       cycles after the reset asserts, and checks that the word holds its
+       old or its new value.
    * - A3
      - The payload registers load at every ``clk`` edge.
    * - A4
