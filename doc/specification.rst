@@ -724,13 +724,16 @@ A leaf is the cell that drives a group of register clock pins. A leaf whose
 registers arrive more than 0.15 ns before the register mean gets a buffer
 ahead of it, sg13g2_buf_2, or sg13g2_dlygate4sd1_1 when it is more than
 0.12 ns short of the window. This repeats for at most four rounds. A late leaf
-is not changed. The latest registers sit behind gated branches that hang two
-tree levels deeper than the rest. Feeding them from an earlier tree net slows
-every other load of that net when connected directly, and costs about as
-much as the levels it saves when given a buffer of its own, and delaying
-every other group instead raised the insertion delay by 0.23 ns and left the
-spread at 0.44 ns at placement (runs/route-6.rst). The ``clk`` registers must
-arrive within 0.3 ns of each other.
+is not changed, because each tree level is a single buffer of about 0.12 ns
+and the long wires to the late clusters cost more than removing a level would
+give back.
+
+These edits work on placement estimates, and the routed tree spreads about
+0.1 ns wider than estimated. The timing ECO after detailed routing therefore
+balances the leaves once more on the extracted tree (section 12.7): each leaf
+whose registers arrive more than 0.26 ns before the latest register at the
+slow corner gets a chain of sg13g2_buf_2 ahead of it, one for each 0.13 ns it
+is short. The ``clk`` registers must arrive within 0.3 ns of each other.
 
 12.3 SRAM clocks
 ----------------
@@ -836,8 +839,9 @@ same corners throughout. The placement and global-routing estimates take
 the platform's layer values with the capacitance scaled by corner and the
 via resistance of the technology LEF (``flow/parasitics.tcl``). After
 detailed routing the design is extracted with the same rules, each corner
-reads its scaled copy, and the remaining setup, hold and design-rule misses
-are repaired on that extraction (``flow/route_post.tcl``). New and resized
+reads its scaled copy, early register leaves are delayed (section 12.2), and
+the remaining setup, hold and design-rule misses are repaired on that
+extraction (``flow/route_post.tcl``). New and resized
 cells are placed with every other cell locked, and only the nets on them are
 routed again. The final extraction is written per corner as
 ``6_final_slow.spef`` and ``6_final_fast.spef``, and the flow reports the
