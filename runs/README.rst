@@ -37,6 +37,8 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    signoff-2  e782e63   sign-off     -0.979 (4) -13.18(4) -0.004    0          0 (6)     1.179 (7)
    route-5    d6b60ca   finish (GDS) -0.12 (3)  -0.20 (3) 3 (3)     0          0 (2)     1.044
    signoff-3  d6b60ca   sign-off     -0.459 (4) -2.41 (4) -0.085    0          0 (6)     1.179 (7)
+   route-6    ae8443c   finish (GDS) +0.373 (8) 0.000 (8) +0.074(8) 0          0 (2)     1.058
+   signoff-4  ae8443c   sign-off     +0.374 (4) 0.000 (4) +0.074    0          0 (6)     1.183 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -61,7 +63,11 @@ Note (6): sign-off DRC with the kit's deck, and 0 router violations in the
 sign-off routing check.
 
 Note (7): cell area of the routed design including the SRAMs, from sign-off
-(0.741 mm2 of standard cells and 0.428 mm2 of SRAMs).
+(0.741 mm2 of standard cells and 0.428 mm2 of SRAMs on signoff-3).
+
+Note (8): the flow's final report at the sign-off corners (``make corners``),
+from its extraction with the capacitance scaled as sign-off scales it, worst
+of both modes; hold is that of the fast corner.
 
 2. Records
 ==========
@@ -71,6 +77,6 @@ The runs that decided something have records beside this table:
 last bisection step), ``route-1.rst`` (the first trial route) and
 ``route-2.rst`` (the first full run to GDS), ``route-3.rst`` (the clock plan
 on the tree and the first full sign-off, signoff-1) and ``route-4.rst`` (the
-first ``make signoff`` from a clean checkout, signoff-2) and ``route-5.rst``
-(the ``make signoff`` run of the current flow, signoff-3, whose figures
-``runs/signoff.csv`` holds).
+first ``make signoff`` from a clean checkout, signoff-2) , ``route-5.rst``
+(the tree-buffer padding, signoff-3) and ``route-6.rst`` (the registered AXI
+request, the flow at the sign-off corners and the timing ECO, signoff-4).
