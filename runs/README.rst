@@ -39,6 +39,7 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    signoff-3  d6b60ca   sign-off     -0.459 (4) -2.41 (4) -0.085    0          0 (6)     1.179 (7)
    route-6    ae8443c   finish (GDS) +0.373 (8) 0.000 (8) +0.074(8) 0          0 (2)     1.058
    signoff-4  ae8443c   sign-off     +0.374 (4) 0.000 (4) +0.074    0          0 (6)     1.183 (7)
+   route-7    ed88035   finish (GDS) +0.333 (8) 0.000 (8) +0.043(8) 0          0 (2)     1.058
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -79,4 +80,5 @@ last bisection step), ``route-1.rst`` (the first trial route) and
 on the tree and the first full sign-off, signoff-1) and ``route-4.rst`` (the
 first ``make signoff`` from a clean checkout, signoff-2) , ``route-5.rst``
 (the tree-buffer padding, signoff-3) and ``route-6.rst`` (the registered AXI
-request, the flow at the sign-off corners and the timing ECO, signoff-4).
+request, the flow at the sign-off corners and the timing ECO, signoff-4) and
+``route-7.rst`` (the register leaves balanced on the routed tree).
