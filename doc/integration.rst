@@ -20,10 +20,10 @@ a given build is that of its LEF abstract.
 The block runs on two clocks, ``clk`` at 120 MHz and ``axi_clk`` at 60 MHz,
 both supplied by the chip, and has one supply at 1.2 V. Sign-off covers the
 slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
--40 C) with minimum RC. The block is not yet signed off (section 11).
+-40 C) with minimum RC. The block is signed off (section 11).
 
 Figures that depend on a build are given in tables whose title names the
-run they come from, so that they can be replaced from the release run. The
+run they come from. They come from route-9, the run of release 1.0, and the
 runs are recorded in the project's run table.
 
 2. Hand-off views
@@ -105,7 +105,8 @@ see only the delivery and the kit. The model session reads the technology,
 cell and SRAM LEFs and the abstract, then the three Liberty files, each on a
 corner of its own, and times a small wrapper that holds the block as a cell
 against the clocks of the functional SDC. The two netlist sessions link
-``ijssel_hlr.v`` as the top with the kit's libraries and read a SPEF and an
+``ijssel_hlr.v`` as the top with the cell Liberty that the flow and sign-off
+read (that of the flow platform, revision 0.1.3) and read a SPEF and an
 SDC on it, functional mode at the slow corner with ``ijssel_hlr_max.spef``
 and shift mode at the fast corner with ``ijssel_hlr_min.spef``. The nominal
 SPEF is not read back. Each session ends its log with the files that it read
@@ -175,9 +176,9 @@ east of the core's west edge.
 The chip connects its TopMetal2 straps, which run horizontally on that layer,
 to the block's straps through TopVia2 wherever a strap of the same net
 crosses. The block places nothing on TopVia2 or TopMetal2. The positions for
-the route-5 outline are listed below, from its abstract.
+the route-9 outline are listed below, from its abstract.
 
-.. table:: Supply straps (route-5)
+.. table:: Supply straps (route-9)
 
    ======= ======= ================ ================== ==================================
    Net     Straps  First strap (x)  Extent (y)         Other shapes
@@ -216,9 +217,9 @@ wide, is centred on the die's mid-width. The groups are listed below.
    south  ``scan_*``                       18    Metal2, Metal4   west of the clock pins
    ====== ================================ ===== ================ ====================================
 
-The outline of route-5 is listed below.
+The outline of route-9 is listed below.
 
-.. table:: Outline (route-5)
+.. table:: Outline (route-9)
 
    ========================== =========================
    Figure                     Value
@@ -228,19 +229,19 @@ The outline of route-5 is listed below.
    Pass-through channel       x 763.12 to 863.12 um
    ========================== =========================
 
-The pin positions of the route-5 abstract are listed below, in um from the
+The pin positions of the route-9 abstract are listed below, in um from the
 die's lower left corner, by the centre of the pin shapes. All of its pins on
 the south and north edges are on Metal2, except 26 of each pass-through
 group, which are on Metal4.
 
-.. table:: Pin positions (route-5)
+.. table:: Pin positions (route-9)
 
    ====== ================================ ===========================
    Edge   Ports                            Pin centres
    ====== ================================ ===========================
-   west   ``pix_in_*``                     y 740.46 to 967.26
-   east   ``pix_out_*``                    y 652.26 to 755.58
-   north  ``s_axi_*``, ``axi_clk``,        x 464.16 to 762.72
+   west   ``pix_in_*``                     y 750.54 to 966.42
+   east   ``pix_out_*``                    y 652.26 to 750.54
+   north  ``s_axi_*``, ``axi_clk``,        x 446.88 to 762.72
           ``axi_rst_n``                    (``axi_clk`` at 656.16)
    north  ``fs_out_*``                     x 763.68 to 862.56
    south  ``fs_in_*``                      x 763.68 to 862.56
@@ -276,34 +277,34 @@ asserted.
 -------------------
 
 The insertion delays of the block's trees are listed below. They are the
-latest rising arrivals at the sinks, measured by the clock report with the
-flow's extraction and with the pins driven by sg13g2_buf_2 as in the
+latest rising arrivals at the sinks, measured by the clock report on the
+flow's extraction at each corner's RC and with the pins driven by sg13g2_buf_2 as in the
 constraints. That buffer adds about 0.35 ns at the slow corner on the
 ``clk`` pin. The timing models carry the same trees from an ideal pin with a
 0.1 ns transition (section 2.3).
 
-.. table:: Clock insertion delay in ns (route-5)
+.. table:: Clock insertion delay in ns (route-9)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
    ================== ======= ======================== ========================
-   clk registers      4965    1.919 / 2.130 / 2.408    0.870 / 0.970 / 1.084
-   clk SRAM pins      7       1.541 / 1.655 / 1.701    0.706 / 0.759 / 0.783
-   clk gates          76      1.263 / 1.519 / 1.901    0.568 / 0.694 / 0.860
-   axi_clk registers  102     2.236 / 2.245 / 2.253    0.999 / 1.007 / 1.014
+   clk registers      5018    2.292 / 2.384 / 2.557    0.974 / 1.019 / 1.096
+   clk SRAM pins      7       1.817 / 1.898 / 1.929    0.766 / 0.805 / 0.822
+   clk gates          76      1.400 / 1.733 / 2.021    0.590 / 0.736 / 0.859
+   axi_clk registers  102     2.343 / 2.354 / 2.370    1.031 / 1.041 / 1.050
    ================== ======= ======================== ========================
 
 The ``clk`` pin carries the wire to the tree root at the die centre, so it
 loads the chip's clock driver far more than ``axi_clk`` does. The pin
-capacitances of the route-5 models are listed below.
+capacitances of the route-9 models are listed below.
 
-.. table:: Clock pin capacitance in pF (route-5)
+.. table:: Clock pin capacitance in pF (route-9)
 
    ========= ======= =======
    Pin       Slow    Fast
    ========= ======= =======
-   clk       0.125   0.131
-   axi_clk   0.029   0.032
+   clk       0.140   0.122
+   axi_clk   0.039   0.036
    ========= ======= =======
 
 6. Resets
@@ -395,17 +396,15 @@ synchronizers. ``scan_en`` also opens every clock gate. Chains 0 to 6 are on
 (ijssel-hlr Specification, section 14). Only the functional and the shift
 mode are timed, so a capture cycle with ``scan_mode`` at 1 has no timing mode
 of its own. The chain lengths follow from the placement and are written to
-the flow's ``scan_chains.rpt``. Those of route-5 are listed below.
+the flow's ``scan_chains.rpt``. Those of route-9 are listed below.
 
-.. table:: Scan chains (route-5)
+.. table:: Scan chains (route-9)
 
    ======= ========= =========== =========== ============
    Chain   Clock     Input       Output      Flip-flops
    ======= ========= =========== =========== ============
-   0 to 2  clk       scan_in[n]  scan_out[n] 709 each
-   3       clk       scan_in[3]  scan_out[3] 710
-   4, 5    clk       scan_in[n]  scan_out[n] 709 each
-   6       clk       scan_in[6]  scan_out[6] 710
+   0       clk       scan_in[0]  scan_out[0] 716
+   1 to 6  clk       scan_in[n]  scan_out[n] 717 each
    7       axi_clk   scan_in[7]  scan_out[7] 102
    ======= ========= =========== =========== ============
 
@@ -416,18 +415,18 @@ The power is that of the testbench's sustained workload in functional mode,
 at the typical corner. The static drop is computed inside the block from its
 TopMetal1 pins at that power. The figures are listed below.
 
-.. table:: Power and static drop (signoff-3, route-5 database)
+.. table:: Power and static drop (signoff-6, route-9 database)
 
    ========================== =========================
    Figure                     Value
    ========================== =========================
-   Total power                78.2 mW
-   Clock network              35.7 mW
-   Registers                  27.4 mW
-   Combinational logic        6.9 mW
-   SRAMs                      8.2 mW
-   Worst drop, VDD            4.09 mV (0.34%)
-   Worst drop, VSS            4.10 mV (0.34%)
+   Total power                78.5 mW
+   Clock network              36.4 mW
+   Registers                  27.6 mW
+   Combinational logic        6.7 mW
+   SRAMs                      7.9 mW
+   Worst drop, VDD            4.53 mV (0.38%)
+   Worst drop, VSS            3.75 mV (0.31%)
    ========================== =========================
 
 The block's limit is 3% of 1.2 V (36 mV) on each rail, from its pins down.
@@ -460,38 +459,32 @@ not in the block's SPEF.
 11. Status and limits
 =====================
 
-The block is not signed off. signoff-3, on the route-5 database, failed
-slack alone, and the open items are listed below.
+The block is signed off. signoff-6, the sign-off run of the release run
+route-9, gave ``SIGNOFF PASS`` with no open item, and the release check
+passed on the same build. Its worst slacks are listed below.
 
-.. table:: Open items (signoff-3, route-5)
+.. table:: Worst slack by corner (signoff-6, route-9)
 
-   ================================ ========== ===================================
-   Item                             Figure     Paths
-   ================================ ========== ===================================
-   Setup, functional, slow corner   -0.459 ns  13 endpoints, ``axi_clk`` address
-                                               register to ``clk`` read data
-   Hold, both modes, fast corner    -0.085 ns  6 endpoints, ``clk`` read data to
-                                               ``axi_clk`` registers
-   ``clk`` register spread, slow    0.489 ns   target 0.3 ns
-   ================================ ========== ===================================
+   ================================ ========== ==========
+   Check                            Slow, max  Fast, min
+                                    RC         RC
+   ================================ ========== ==========
+   Setup, functional                +0.333 ns  +2.483 ns
+   Hold, functional                 +0.185 ns  +0.044 ns
+   Hold, scan shift                 +0.185 ns  +0.044 ns
+   ================================ ========== ==========
 
-Both timing misses are on paths between the two clocks, so they leave no
-room for the pin offset of section 5.1 until they are fixed.
+The hold slack of +0.044 ns at the fast corner lies on a path between the two
+clocks. It is the margin left for an offset between ``clk`` and ``axi_clk``
+at the block's pins beyond the 0.25 ns of section 5.1, so the chip should
+hold that offset with room to spare.
 
-The models and checks have the limits below.
+What the hand-off does not check is listed below.
 
-* The timing models describe the functional mode alone. Scan shift is timed
-  only on the netlist with its SPEF and the shift constraints.
-* A model gives one delay per arc and corner, without the 5% derate of the
-  block's constraints. A hold check at the chip on a block output is
-  therefore optimistic by the spread between the early and the late path,
-  and should be made on the netlist and SPEF, or with a margin.
-* The typical model is given for reference. The block is signed off at the
-  slow and fast corners alone, and the RC corners scale capacitance only.
-* The abstract carries no antenna data for its pins.
-* The hand-off checks hold the pins on the south and north edges to their
-  stretches, but the pins on the west and east edges only to their edge and
-  layer. The abstract is compared with the GDS on TopMetal1 and TopMetal2
-  alone.
-* The load step reads the views and times the model and the netlist once.
-  Its timing is not a sign-off, and its slack is reported, not judged.
+* The pins on the west and east edges are checked for edge and layer, not
+  for position.
+* The LEF abstract carries no antenna data. The antenna check of the block
+  itself passed in sign-off.
+* The GDS holds no metal fill, and the SPEF none.
+* The Liberty models carry no derate and are made with a 0.1 ns input
+  transition.

@@ -40,6 +40,10 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-6    ae8443c   finish (GDS) +0.373 (8) 0.000 (8) +0.074(8) 0          0 (2)     1.058
    signoff-4  ae8443c   sign-off     +0.374 (4) 0.000 (4) +0.074    0          0 (6)     1.183 (7)
    route-7    ed88035   finish (GDS) +0.333 (8) 0.000 (8) +0.043(8) 0          0 (2)     1.058
+   route-8    3d86632   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.058
+   signoff-5  3d86632   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   route-9    616e9f4   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.058
+   signoff-6  616e9f4   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -81,4 +85,8 @@ on the tree and the first full sign-off, signoff-1) and ``route-4.rst`` (the
 first ``make signoff`` from a clean checkout, signoff-2) , ``route-5.rst``
 (the tree-buffer padding, signoff-3) and ``route-6.rst`` (the registered AXI
 request, the flow at the sign-off corners and the timing ECO, signoff-4) and
-``route-7.rst`` (the register leaves balanced on the routed tree).
+``route-7.rst`` (the register leaves balanced on the routed tree) and
+``route-9.rst`` (the release run of release 1.0, signoff-6, with route-8 and
+signoff-5 on the same build inputs). ``signoff.csv`` holds the figures of
+signoff-6, and ``route-9-stall-paths.txt`` an excerpt of its stall path
+report.

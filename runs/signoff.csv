@@ -1,21 +1,21 @@
 name,figure,value
 ijssel_hlr,bench_bisection_steps,6
-ijssel_hlr,bench_cycles,59905
-ijssel_hlr,bench_frames_end_ns,498659
-ijssel_hlr,bench_frames_start_ns,103402
+ijssel_hlr,bench_cycles,61971
+ijssel_hlr,bench_frames_end_ns,515875
+ijssel_hlr,bench_frames_start_ns,120618
 ijssel_hlr,bench_latency_cycles,22
 ijssel_hlr,bench_pixels_per_cycle,1
-ijssel_hlr,cell_area_um2,751169
+ijssel_hlr,cell_area_um2,756019
 ijssel_hlr,core_area_um2,1.9864e+06
 ijssel_hlr,die_area_um2,2.03472e+06
-ijssel_hlr,excepted_endpoints,10
+ijssel_hlr,excepted_endpoints,8
 ijssel_hlr,exceptions,10
-ijssel_hlr,hold_slack_ns,-0.085471
+ijssel_hlr,hold_slack_ns,0.044001
 ijssel_hlr,latency_margin_cycles,6
 ijssel_hlr,max_delays_ns,24.999
 ijssel_hlr,period_ns,8.333
-ijssel_hlr,power_mw,78.2311
-ijssel_hlr,setup_slack_ns,-0.459202
-ijssel_hlr,synth_cells,45570
-ijssel_hlr,timed_endpoints,25826
-ijssel_hlr,wire_length_um,2.27655e+06
+ijssel_hlr,power_mw,78.5318
+ijssel_hlr,setup_slack_ns,0.332523
+ijssel_hlr,synth_cells,45761
+ijssel_hlr,timed_endpoints,26037
+ijssel_hlr,wire_length_um,2.27797e+06
