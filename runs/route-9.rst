@@ -88,6 +88,14 @@ parasitics, is excerpted in ``route-9-stall-paths.txt``.
    static IR drop                     0.34%        0.38%        0.38%
    ================================== ============ ============ ============
 
+release-1, ``signoff run signoff/ijssel_hlr.toml --release -j 8 --out
+build/signoff/release`` on the route-9 build, also compared the run's main
+figures with ``runs/signoff.csv`` and ended as follows.
+
+.. code-block:: text
+
+   SIGNOFF PASS ijssel_hlr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Not checked here: the west and east pin positions of the abstract, beyond
 edge and layer, and antenna data in the abstract, which OpenROAD does not
 write.

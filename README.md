@@ -9,51 +9,73 @@ holds, and a bisection finds the largest chroma scale at which every encoded
 channel stays inside its code range. Curves are loaded over AXI4-Lite. Seven
 SRAMs hold the statistics, the knee table and the curves.
 
-![Routed layout, run route-5](runs/route-5.png)
+![Routed layout, run route-9](runs/route-9.png)
 
-The picture shows the routed design of run route-5 (the `make signoff` run of
-commit d6b60ca) without its fill: the SRAMs at the core edges with their pins
-facing the logic, the logic in blue, the clock tree and its padding in green,
-and the pins on their sides.
+The picture shows the routed design of run route-9, the release run, without
+its fill: the SRAMs at the core edges with their pins facing the logic, the
+logic in blue, the clock tree and its padding in green, and the pins on their
+sides.
 
 ## Status
 
-The design is **not signed off**. The last full run, `make signoff` on a clean
-checkout of commit d6b60ca (runs route-5 and signoff-3), built every stage to
-GDS and the hand-off views, and the sign-off command (run again by hand on
-that build, see `runs/route-5.rst`) passed 28 checks and failed only slack: a setup miss of 0.459 ns on 13 `axi_clk` to `clk` paths through the
-register read multiplexer, and a hold miss of 0.085 ns on 6 `clk` to
-`axi_clk` paths at the fast corner. The project's checks passed, and each
-failed on its bad input, except the clock report, whose `clk` registers
-spread over 0.489 ns against a target of 0.3. These misses stand in
-`signoff/pending` with their causes.
+The design is **signed off**. `make signoff` on a clean checkout of commit
+616e9f4 (run route-9, sign-off run signoff-6) built every stage to GDS and
+the hand-off views and gave `SIGNOFF PASS ijssel_hlr: 29 passed`, with
+`signoff/pending` empty. Every project check passed and each failed on its
+bad input. `signoff run signoff/ijssel_hlr.toml --release` passed on the same
+build. Only a `SIGNOFF PASS` from the `signoff` command counts as signed off.
 
-RTL is frozen at the RTL of commit 451ba92, which d6b60ca still holds, with
-`BISECT_STEPS` = 6. Synthesis keeps every register (45,570 cells, 36,564
-without buffers and ties, 5,113 registers). The floorplan derived from that
-netlist has a core of 1607.0 x 1236.1 um (1.30) in a die of 1626.2 x
-1251.2 um, at 52.81% utilization at the start of placement. After freeze an
-RTL change needs a reason from a report, a review or a failing test.
+ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
+flat timing across levels is run, and sign-off's `levels` check has nothing
+to judge.
+
+Since the RTL freeze, one RTL change was made, for a reason from a report:
+sign-off of route-5 missed setup by 0.459 ns on the register read
+multiplexer, evaluated in one `clk` period after an `axi_clk` launch. The
+register block now registers the AXI request on `clk` before it decodes it
+(commit c7fba03, design review in `doc/design_review.rst`, section 5), and a
+register access answers one `axi_clk` cycle later. The outline was held at
+its RTL-freeze size, so the utilization at the start of placement rose from
+52.81% to 53.07%.
+
+## Release 1.0
+
+Release 1.0 is commit 616e9f4. Its release run is route-9: `make signoff
+HLR_RUN=route-9 SIGNOFF_ARGS=--record` on a clean checkout, 8 threads, whose
+sign-off figures are in `runs/signoff.csv`, followed by `signoff run
+signoff/ijssel_hlr.toml --release` on the same build (release-1), which
+compared the run's figures with `runs/signoff.csv` and gave `SIGNOFF PASS
+ijssel_hlr: 30 passed`. The
+hand-off views are those that `make handoff` writes to `build/handoff`
+(`doc/integration.rst`). Later commits change only documents and records.
+
+The targets and the results of the release run are listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner | 8.333 ns | WNS -0.459 ns on 13 `axi_clk` to `clk` endpoints; the pixel path meets | signoff-3 |
-| Hold at fast corner | met | -0.085 ns on 6 `clk` to `axi_clk` endpoints | signoff-3 |
-| AXI clock | 16.667 ns, timed with `clk` | clock tree 0.116 ns after `clk` (slow), 0.037 ns (fast) | route-5, `scripts/clock_report.sh` |
-| Throughput | 1 pixel per cycle | 1.0 (`bench_pixels_per_cycle`) | signoff-3 |
-| Pixel latency | at most 22 + BISECT_STEPS = 28 cycles | 22, constant | signoff-3 |
+| Core clock, setup at slow corner, maximum RC | 8.333 ns | +0.333 ns worst slack, both modes | signoff-6 |
+| Hold at fast corner, minimum RC | met | +0.044 ns worst slack, both modes | signoff-6 |
+| AXI clock | 16.667 ns, timed with `clk` | `axi_clk` registers 0.030 ns before `clk` (slow), 0.022 ns after (fast) | route-9, `scripts/clock_report.sh` |
+| Throughput | 1 pixel per cycle | 1.0 (`bench_pixels_per_cycle`) | signoff-6 |
+| Pixel latency | at most 22 + BISECT_STEPS = 28 cycles | 22, constant | signoff-6 |
 | Bisection depth | 6 to 10 steps | 6 | `rtl/hlr_pkg.sv` |
-| Cells | ceiling 60,000, planned 30,000 | 45,570 after synthesis | signoff-3 |
-| Utilization at start of placement | 53% | 52.81% | route-5, `scripts/utilization.py` |
-| Outline | rectangle, 1.3:1 | core 1607.0 x 1236.1 um, die 1626.2 x 1251.2 um | route-5 |
-| Routing, DRC, LVS | clean, no waiver | 0 router violations, no opens or shorts, 0 DRC violations with the kit's deck (SRAMs as black boxes), LVS passed | signoff-3 |
-| Static IR drop | 3% per rail | 0.34% at 78.2 mW on the workload run | signoff-3 |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, axi_clk within 0.15 ns | spread 0.489 ns (missed), SRAM pins 0.43 to 0.59 ns early, axi_clk 0.116 ns | route-5, `scripts/clock_report.sh` |
-| Stall paths at both corners | positive slack, no exception | 514 endpoints, worst setup +3.37 ns (slow), worst hold +0.11 ns (fast), flow extraction | `runs/route-5-stall-paths.txt` |
-| Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL, on the synthesized and on the final netlist | signoff-3 bench and gatesim |
-| Coverage | 90% lines and branches | 97.9% lines, 95.8% branches | signoff-3 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 14 of 20 | signoff-3 |
-| Scan shift | every chain shifts | 8 chains (7 of 709 or 710 flip-flops on `clk`, 1 of 102 on `axi_clk`) shift exactly | route-5, `scripts/scan_shift.sh` |
+| Cells | ceiling 60,000, planned 30,000 | 45,761 after synthesis | signoff-6 |
+| Utilization at start of placement | 53% | 53.07% | route-9, `scripts/utilization.py` |
+| Outline | rectangle, 1.3:1, die at most 2,040,000 um2 | core 1607.04 x 1236.06 um, die 1626.24 x 1251.18 um (2,034,719 um2) | signoff-6 |
+| Routing, DRC, LVS | clean, no waiver | 0 router violations, no opens or shorts, 0 DRC violations with the kit's deck (SRAMs as black boxes), LVS passed | signoff-6 |
+| Static IR drop | 3% per rail | 0.38% at 78.5 mW on the workload run | signoff-6 |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, axi_clk within 0.15 ns | spread 0.266 ns (slow) and 0.123 ns (fast), SRAM pins 0.486 ns early, axi_clk 0.030 ns | route-9, `scripts/clock_report.sh` |
+| Stall paths at both corners | positive slack, no exception | 514 endpoints, worst setup +2.558 ns (slow), worst hold +0.226 ns (fast), sign-off extraction | `runs/route-9-stall-paths.txt` |
+| Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL and on the synthesized and final netlists, with long stalls (`backpressure_long`) and near-constant toggling (`backpressure_toggle`) | signoff-6 bench and gatesim |
+| Coverage | 90% lines and branches | 98.0% lines, 95.9% branches | signoff-6 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff-6 |
+| Scan shift | every chain shifts | 8 chains (7 of 716 or 717 flip-flops on `clk`, 1 of 102 on `axi_clk`) shift exactly | route-9, `scripts/scan_shift.sh` |
+
+The flow's own final timing at the sign-off corners (`make corners`) read
++0.333 ns of setup and +0.044 ns of hold, the same as sign-off. Eight mutant
+survivors change state inside the block and nothing at its ports. The bench
+may not reach inside the design, so they stand with their reasons in
+`runs/mutants-2.rst`.
 
 `runs/README.rst` has the table of runs and the records of the runs that
 decided something.
@@ -75,12 +97,12 @@ failing on its bad input). It takes about 10 minutes on 8 cores.
 | `make bench` | RTL bench through `signoff --only lock,design,bench` |
 | `make cases` | Regenerates `tests/cases/` from `model/make_cases.py` |
 | `make global_place` | Synthesis, floorplan, scan replacement, power grid, pins and global placement |
-| `make gds` | The whole flow to GDS |
-| `make signoff` | Every stage from the checkout to GDS, the hand-off views, the full sign-off run and every project check with its bad input; summary in `build/signoff/summary.txt` (about 90 minutes on 8 cores) |
-| `make handoff` | GDS, abstract LEF, netlist, Liberty at slow, typical and fast, SPEF and SDC by mode into `build/handoff` |
+| `make gds` | The whole flow to GDS, with the timing ECO after detailed routing and the final timing of both modes at the sign-off corners (`make corners`) |
+| `make signoff` | Every stage from the checkout to GDS, the hand-off views, the full sign-off run and every project check with its bad input; summary in `build/signoff/summary.txt` (about 95 minutes on 8 cores; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make handoff` | GDS, abstract LEF, netlist, Liberty at slow, typical and fast, SPEF at maximum, nominal and minimum RC and SDC by mode into `build/handoff`, each checked and loaded once as an integrator would |
 | `make scan-shift`, `make utilization` | Scan shift simulation through every chain, and utilization at the start of placement and on the final database |
 | `make picture` | Picture of the routed design |
-| `make stall-paths`, `make clock-report` | Stall path report and clock arrivals by sink group on the routed design |
+| `make stall-paths`, `make clock-report` | Stall path report on the sign-off parasitics, and clock arrivals by sink group on the routed design |
 
 The tools needed are those installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with
