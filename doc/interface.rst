@@ -455,7 +455,7 @@ settings and curves are not written during the frames (section 6).
 --------------------------
 
 With ``pix_out_ready`` held high, a pixel accepted at edge e is transferred
-at edge e + 24, which is 16 + ``BISECT_STEPS`` (specification, section 5).
+at edge e + 22, which is 16 + ``BISECT_STEPS`` (specification, section 5).
 This latency holds for every pixel, with or without gaps at the input.
 Within a frame the input accepts one pixel per cycle while the output is not
 stalled. Under backpressure the latency grows, and order and values are
@@ -476,7 +476,14 @@ specification, section 4.4. These are ``CTRL.PASS_EN`` set, no geometry
 error in the frame, and at least one end of frame accepted between the last
 core reset and the first pixel of the frame. ``STATUS.PASS_BUSY`` is high
 from the end of a frame whose pass will run until the pass ends.
-``STATUS.PASS_DONE`` is set when the first pass completes.
+``STATUS.PASS_DONE`` is set when a pass completes (section 5.2).
+
+The completion is seen at the input. When a pass runs, ``PASS_DONE`` is set
+at the first ``clk`` edge after the ``pix_in_eof`` transfer at which
+``pix_in_ready`` is high, which is the first edge at which the next frame's
+first pixel can transfer. This holds when the skid buffer has room at the end
+of the hold, which is always the case with ``pix_out_ready`` high. A longer
+output stall can keep ``pix_in_ready`` low after the bit is set.
 
 The knee and gain of a pass are used from the first pixel of the next frame.
 Before the first pass after a core reset the upsampler delivers K = 65535
@@ -598,6 +605,12 @@ address and the data.
    * - Any access while the core is in reset
      - h
 
+Registers change at ``clk`` edges. Edge h is also a ``clk`` edge, and a
+register write takes effect at the second ``clk`` edge after it, which is
+``axi_clk`` edge h + 1, one ``axi_clk`` edge before ``s_axi_bvalid`` rises.
+A register write therefore acts only at a ``clk`` edge that is also an
+``axi_clk`` edge.
+
 5.2 Register map
 ----------------
 
@@ -629,7 +642,7 @@ and is cleared by writing 1 to it.
      - [7:0]
      - BISECT_STEPS
      - RO
-     - 0x08
+     - 0x06
      - Number of bisection steps
    * - 0x0004
      - CTRL
@@ -656,9 +669,9 @@ and is cleared by writing 1 to it.
      -
      - [2]
      - PASS_DONE
-     - RO
+     - W1C
      - 0
-     - Set when a pass completes, cleared only by a core reset
+     - Set when a pass completes, cleared by writing 1 (release 1.1)
    * - 0x000C
      - FRAME_SIZE
      - [10:0]
@@ -750,6 +763,25 @@ and is cleared by writing 1 to it.
      - RO
      - 0
      - Frames ended since the last core reset
+
+The ID register reads 0x484C5206. ``PASS_DONE`` behaves differently in the
+two releases, as listed below.
+
+.. list-table:: ``STATUS.PASS_DONE`` by release
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Release
+     - Behaviour
+   * - 1.0
+     - Set when a pass completes. Only a core reset clears it, and writes
+       have no effect on it.
+   * - 1.1
+     - Set when a pass completes. A write with ``WSTRB[0]`` high and data
+       bit 2 set clears it. Writing 0 to bit 2, or any write with
+       ``WSTRB[0]`` low, leaves it. A core reset also clears it. A pass that
+       completes at the edge at which a clearing write takes effect leaves
+       it set (section 6).
 
 The uses of ``KNEE_RATIO``, ``KNEE_MIN``, ``BLEND`` and ``SMOOTH`` are given
 in the specification, section 4.4, and those of the limits in section 4.7.
@@ -856,7 +888,14 @@ resource, including writes made during video.
        region row writes its words without reading them.
    * - Geometry error and a write of 1 to ``STATUS.GEOM_ERR`` in the same
        cycle
-     - The order is free, so the bit may end set or clear.
+     - The error wins and the bit stays set.
+   * - Completing knee pass and a write of 1 to ``STATUS.PASS_DONE``
+       (release 1.1)
+     - When the write takes effect (section 5.1) at the edge at which the
+       pass sets ``PASS_DONE`` (section 4.3), the set wins and the bit stays
+       set, so no pass is lost. A write that takes effect at an earlier edge
+       is followed by the set and the bit reads 1. A write at a later edge
+       clears the bit.
    * - Stall (``pix_out_ready`` low) and AXI accesses
      - AXI accesses proceed, and curve accesses find free cycles, since a
        stalled pipeline issues no pixel reads. Register accesses are not

@@ -486,10 +486,11 @@ first.
    ============== ================ ====== ============ ================================
    Address        Name             Access Reset        Function
    ============== ================ ====== ============ ================================
-   0x0000         ID               RO     0x484C5208   0x484C52 and BISECT_STEPS
+   0x0000         ID               RO     0x484C5206   0x484C52 and BISECT_STEPS
    0x0004         CTRL             RW     0x00000001   Bit 0 PASS_EN
    0x0008         STATUS           RO/W1C 0x00000000   Bit 0 GEOM_ERR (W1C),
                                                        bit 1 PASS_BUSY, bit 2 PASS_DONE
+                                                       (W1C from release 1.1)
    0x000C         FRAME_SIZE       RO     0x00000000   Width [10:0], height [26:16]
                                                        of the last frame
    0x0010         KNEE_RATIO       RW     0x0000C000   u16, 16 fraction bits
@@ -508,8 +509,12 @@ first.
 
 Unused register bits read zero and ignore writes. A write to a read-only
 register completes with OKAY and changes nothing. ``PASS_DONE`` is set when a
-pass completes and stays set until reset. ``PASS_BUSY`` is high from the end of
-a frame whose pass will run until the pass ends. ``FRAME_SIZE`` and
+pass completes. In release 1.0 it stays set until a core reset. From release
+1.1 a write with ``WSTRB[0]`` high and data bit 2 set also clears it, and a
+pass that completes in the same ``clk`` cycle as that write leaves it set, so
+no pass is lost. Writing 0 to bit 2, or a write with ``WSTRB[0]`` low, leaves
+it unchanged. ``PASS_BUSY`` is high from the end of a frame whose pass will
+run until the pass ends. ``FRAME_SIZE`` and
 ``FRAME_COUNT`` change when a pixel with ``pix_in_eof`` leaves the statistics
 unit. Register writes to ``LIMIT_*`` take effect for pixels that enter the
 bisection after the write completes, and curves and limits are meant to be
