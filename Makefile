@@ -9,6 +9,7 @@ export FLOW_CORES
 export TMPDIR ?= /tmp
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan check-floorplan-bad signoff reset-xcheck reset-xcheck-bad clock-report stall-paths stall-paths-bad
 
