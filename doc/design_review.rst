@@ -450,3 +450,71 @@ The findings were resolved as follows before the change was committed.
        the next routed run.
    * - A5
      - The row was added to the Interface table of response edges.
+
+6. PASS_DONE write-1-to-clear (release 1.1)
+===========================================
+
+6.1 Change
+----------
+
+In release 1.1 a write of 1 to ``STATUS`` bit 2 with ``WSTRB[0]`` high clears
+``PASS_DONE``, and a completing pass wins over a clear at the same ``clk``
+edge. The knee unit's ``pass_done`` is now high for one cycle at each
+completion, and the register block holds the flag and clears it with the
+decode that clears ``GEOM_ERR``. The change is the RTL part of
+``eco/pass_done_w1c.patch``, built as an ECO on the release 1.0 database.
+
+The change was reviewed by working cases through the two patched files,
+``hlr_knee.sv`` and ``hlr_regs.sv``, against the ijssel-hlr Interface and
+Specification alone. The cases were a clear and a set at the same edge and
+at neighbouring edges, partial strobes, writes to other registers, a pass
+that does not run, back-to-back passes, a core reset during a pass, and
+what a read returns at each point. They were worked by hand and in a
+simulation of the register block alone with a stand-in for the knee unit
+that has the patched timing. The top level, the AXI front end, the bench
+and the model were not part of the review.
+
+6.2 Findings
+------------
+
+No fault was found in the RTL. The findings below concern the documents.
+
+.. list-table:: Findings of the review of the change
+   :header-rows: 1
+   :widths: 6 38 10 46
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution and test
+   * - B1
+     - ``PASS_BUSY`` falls one ``clk`` edge before ``PASS_DONE`` is set, so
+       one read of ``STATUS`` returns both low after a pass that ran (000
+       between 010 and 100 in the simulation). The documents gave no order,
+       and "a pass that completes in the same cycle as the write" could be
+       read as the edge at which ``PASS_BUSY`` falls.
+     - Medium
+     - The Interface, section 4.3, and the Specification now say that
+       ``PASS_BUSY`` falls one edge before ``PASS_DONE`` is set and that
+       software polls ``PASS_DONE``. The meeting case is stated as the edge
+       at which the pass sets the bit (Interface, sections 5.2 and 6;
+       Specification register text). The bench's sweep in ``test=axi``
+       checks the meeting edge from the ports. No run sweeps a read across
+       the end of a pass for the 010, 000, 100 sequence; this stays open.
+   * - B2
+     - The Interface gave the edge at which a register write takes effect
+       but not the edge that a register read samples, and had no row for a
+       read of ``STATUS`` meeting a set.
+     - Low
+     - The Interface, section 5.1, now says that a register read returns
+       the value held after the first ``clk`` edge after the address
+       transfer, and section 6 has the row. The bench reads ``STATUS``
+       after each event and does not sweep a read across a set.
+
+The cases that held are a clear and a set at the same edge and a clear one
+edge before the set (bit set), clears after the set (bit clear), WSTRB 0xE
+with data 0x4 and WSTRB 0xF with data 0 (bit kept), WSTRB 0x1 with data 0x4
+(bit cleared), no clear from an aligned write to any other address, a
+single ``register_write`` per access, ``GEOM_ERR`` and ``PASS_DONE`` cleared
+together, no pulse from a pass that does not run, and both flip-flops
+cleared by a core reset with no pulse after it.

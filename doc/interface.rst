@@ -485,6 +485,10 @@ first pixel can transfer. This holds when the skid buffer has room at the end
 of the hold, which is always the case with ``pix_out_ready`` high. A longer
 output stall can keep ``pix_in_ready`` low after the bit is set.
 
+``PASS_BUSY`` falls one ``clk`` edge before ``PASS_DONE`` is set, so one read
+of ``STATUS`` can return both bits low after a pass that ran. Software must
+therefore poll ``PASS_DONE`` to see the end of a pass.
+
 The knee and gain of a pass are used from the first pixel of the next frame.
 Before the first pass after a core reset the upsampler delivers K = 65535
 and G = 4096, so no pixel is rolled off. Counted from 0 after a core reset,
@@ -609,7 +613,9 @@ Registers change at ``clk`` edges. Edge h is also a ``clk`` edge, and a
 register write takes effect at the second ``clk`` edge after it, which is
 ``axi_clk`` edge h + 1, one ``axi_clk`` edge before ``s_axi_bvalid`` rises.
 A register write therefore acts only at a ``clk`` edge that is also an
-``axi_clk`` edge.
+``axi_clk`` edge. A register read returns the value held after the first
+``clk`` edge after h, so a bit that is set at ``axi_clk`` edge h + 1 is seen
+only by the next read.
 
 5.2 Register map
 ----------------
@@ -779,9 +785,9 @@ two releases, as listed below.
    * - 1.1
      - Set when a pass completes. A write with ``WSTRB[0]`` high and data
        bit 2 set clears it. Writing 0 to bit 2, or any write with
-       ``WSTRB[0]`` low, leaves it. A core reset also clears it. A pass that
-       completes at the edge at which a clearing write takes effect leaves
-       it set (section 6).
+       ``WSTRB[0]`` low, leaves it. A core reset also clears it. A clearing
+       write that takes effect at the edge at which a completing pass sets
+       the bit leaves it set (section 6).
 
 The uses of ``KNEE_RATIO``, ``KNEE_MIN``, ``BLEND`` and ``SMOOTH`` are given
 in the specification, section 4.4, and those of the limits in section 4.7.
@@ -896,6 +902,10 @@ resource, including writes made during video.
        set, so no pass is lost. A write that takes effect at an earlier edge
        is followed by the set and the bit reads 1. A write at a later edge
        clears the bit.
+   * - Read of ``STATUS`` and a set of ``PASS_DONE`` or ``GEOM_ERR``
+     - The read returns the value held after the first ``clk`` edge after
+       its address transfer (section 5.1). A bit set at a later edge is
+       seen by the next read.
    * - Stall (``pix_out_ready`` low) and AXI accesses
      - AXI accesses proceed, and curve accesses find free cycles, since a
        stalled pipeline issues no pixel reads. Register accesses are not

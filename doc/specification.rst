@@ -511,10 +511,11 @@ Unused register bits read zero and ignore writes. A write to a read-only
 register completes with OKAY and changes nothing. ``PASS_DONE`` is set when a
 pass completes. In release 1.0 it stays set until a core reset. From release
 1.1 a write with ``WSTRB[0]`` high and data bit 2 set also clears it, and a
-pass that completes in the same ``clk`` cycle as that write leaves it set, so
-no pass is lost. Writing 0 to bit 2, or a write with ``WSTRB[0]`` low, leaves
-it unchanged. ``PASS_BUSY`` is high from the end of a frame whose pass will
-run until the pass ends. ``FRAME_SIZE`` and
+clearing write that takes effect at the ``clk`` edge at which a completing
+pass sets the bit leaves it set, so no pass is lost. Writing 0 to bit 2, or a
+write with ``WSTRB[0]`` low, leaves it unchanged. ``PASS_BUSY`` is high from
+the end of a frame whose pass will run until the pass ends, and falls one
+``clk`` edge before ``PASS_DONE`` is set. ``FRAME_SIZE`` and
 ``FRAME_COUNT`` change when a pixel with ``pix_in_eof`` leaves the statistics
 unit. Register writes to ``LIMIT_*`` take effect for pixels that enter the
 bisection after the write completes, and curves and limits are meant to be

@@ -19,6 +19,7 @@ import numpy
 
 BUFFER = re.compile(r"^sg13g2_buf_\d+$")
 MAX_SUPPORT = 22
+MAX_FANOUT = 8
 
 
 # ---------------------------------------------------------------
@@ -63,6 +64,16 @@ class Netlist:
                 if direction == "output":
                     for bit in cell["connections"][pin]:
                         self.driver[bit] = (name, pin)
+        self.loads = {}
+        for cell in self.cells.values():
+            for pin, direction in cell["port_directions"].items():
+                if direction == "input":
+                    for bit in cell["connections"][pin]:
+                        self.loads[bit] = self.loads.get(bit, 0) + 1
+        for port in self.module["ports"].values():
+            if port["direction"] == "output":
+                for bit in port["bits"]:
+                    self.loads[bit] = self.loads.get(bit, 0) + 1
         self.inputs = {}
         for name, port in self.module["ports"].items():
             if port["direction"] == "input":
@@ -223,9 +234,18 @@ def main():
             for bit in full:
                 if new_support[bit] == support:
                     found = tables.get(new.evaluate(bit, space, new_memo).tobytes(), [])
+                    found = [other for other in found if old.loads.get(other, 0) < MAX_FANOUT]
                     names = sorted({old.names[other] for other in found}, key=lambda name: ("[" in name, name))
                     if names:
                         equal[bit] = names
+
+    # Loads on the release's register outputs
+    old_fanout = {}
+    if start_path:
+        for bit in old.driver:
+            variable = old.variable(bit)
+            if variable is not None and isinstance(bit, int):
+                old_fanout[variable] = old.loads.get(bit, 0)
 
     # The cone to copy, up to register outputs and released equal nets
     cone = {}
@@ -236,6 +256,9 @@ def main():
         variable = new.variable(bit)
         if variable is not None:
             kind, name = variable.split(" ", 1)
+            if start_path and kind != "port" and old_fanout.get(variable, 0) >= MAX_FANOUT:
+                sys.exit(f"cone.py: {variable} drives {old_fanout[variable]} loads in {start_path}, "
+                         "and the cone would add one")
             boundary[bit] = ("port", name, "") if kind == "port" else ("cell", kind, name)
             continue
         if bit in equal:

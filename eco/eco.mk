@@ -67,7 +67,7 @@ eco-database: eco-cone
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_START=$(ECO_RELEASE)/6_final.odb ECO_SDC=$(ECO_RELEASE)/6_final.sdc ECO_EDITS=$(ECO_BUILD)/cone.tcl
 	cp $(ECO_FLOW)/reports/eco.rpt $(ECO_FLOW)/reports/eco_edits.rpt
-	touch $(ECO_BUILD)/released.txt
+	grep -v "^#" $(basename $(ECO_PATCH)).released > $(ECO_BUILD)/released.txt
 	for pass in 1 2 3 4; do \
 	  cp $(ECO_FLOW)/reports/eco_edits.rpt $(ECO_FLOW)/reports/eco.rpt; \
 	  $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_eco_route_$$pass ECO_ROUTE_ITERATIONS=8 \
@@ -125,3 +125,9 @@ eco-handoff:
 
 eco-bench-mutants: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(FLOW_CORES) --out build/signoff/ci-eco1
+
+# Picture of the new cells (red) and the wires routed again
+eco-picture:
+	mkdir -p $(ECO_BUILD)/picture
+	HLR_LEFS="$(FLOW_LEFS)" HLR_DEF=$(ECO_RESULTS)/6_final.def HLR_WIRES=$(ECO_RESULTS)/eco/wires.tcl \
+	HLR_BOX="530 600 770 735" HLR_PICTURE=$(ECO_BUILD)/picture/eco1.png klayout -zz -r eco/excerpt.py

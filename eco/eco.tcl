@@ -28,7 +28,13 @@ set record {}
 # Timing of the release
 # ---------------------------------------------------------------
 
-::extract_corners $results/eco/release.spef
+# From the release's own extraction. Extracting here would reorder every
+# wire of the database, which the comparison with the release counts as
+# routed again.
+set release [file dirname $::env(ECO_START)]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $release/6_final_$corner.spef
+}
 lappend summary {*}[::corner_summary "release"]
 
 # ---------------------------------------------------------------

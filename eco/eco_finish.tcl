@@ -41,6 +41,8 @@ foreach entry $::eco_wires {
     foreach item $items {
       if {[lindex $item 0] eq "via"} {
         $encoder addTechVia [$tech findVia [lindex $item 1]]
+      } elseif {[lindex $item 0] eq "rect"} {
+        $encoder addRect {*}[lrange $item 1 end]
       } else {
         $encoder addPoint {*}[lrange $item 1 end]
       }
@@ -65,11 +67,12 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-::extract_corners $results/eco/routed.spef
-set summary [::corner_summary "ECO routed"]
-
+# Written ahead of the extraction, which reorders every wire
 write_db $results/5_route.odb
 file copy -force $::env(ECO_SDC) $results/5_route.sdc
+
+::extract_corners $results/eco/routed.spef
+set summary [::corner_summary "ECO routed"]
 
 set channel [open $::env(REPORTS_DIR)/eco.rpt a]
 puts $channel "antenna violations on the nets routed again $antennas"

@@ -44,6 +44,7 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    signoff-5  3d86632   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    route-9    616e9f4   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.058
    signoff-6  616e9f4   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   eco1-2     (9)       sign-off     +0.333 (4) 0.000 (4) +0.044    0          3 (10)    1.184 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -90,3 +91,10 @@ request, the flow at the sign-off corners and the timing ECO, signoff-4) and
 signoff-5 on the same build inputs). ``signoff.csv`` holds the figures of
 signoff-6, and ``route-9-stall-paths.txt`` an excerpt of its stall path
 report.
+
+Note (9): release 1.1, the ECO of ``eco/`` on the route-9 database, built in
+the work tree before the commit that records it, without
+``eco/pass_done_w1c.released``; sign-off with ``signoff/ijssel_hlr_eco1.toml``.
+Note (10): three Metal2 spacing faults (routing check and DRC rule M2.b)
+beside wires of the ECO. ``eco1-1.rst`` is its record.
+

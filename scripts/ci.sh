@@ -27,6 +27,7 @@ step() {
 step model        make model-test
 step cases        make check-cases
 step signoff      make bench-mutants
+step signoff_eco1 make eco-bench-mutants
 step xcheck       make reset-xcheck
 step xcheck_bad   make reset-xcheck-bad
 step place        make global_place

@@ -4,11 +4,12 @@
 # ---------------------------------------------------------------
 #
 # Usage: scripts/clock_report.sh RESULTS_FOLDER
+# HLR_CHECK_OUT names the report folder (default build/clock).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 results="$1"
-out=build/clock
+out="${HLR_CHECK_OUT:-build/clock}"
 mkdir -p "${out}"
 
 status=0

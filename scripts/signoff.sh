@@ -4,7 +4,9 @@
 # ---------------------------------------------------------------
 #
 # Usage: scripts/signoff.sh   (make signoff)
-# Exits with 0 only when sign-off passes and every project check passes.
+# Builds release 1.0 and the release 1.1 ECO on its database, and runs
+# sign-off and the project checks on both. Exits with 0 only when both
+# sign-off runs pass and every project check passes.
 # SIGNOFF_ARGS adds options to the sign-off run (--record renews
 # runs/signoff.csv). HLR_RUN names the run in the stall path report.
 set -u
@@ -40,15 +42,19 @@ step() {
 
 step flow            make gds
 step handoff         make handoff_views
+step eco             make eco
+step eco_handoff     make eco-handoff
 
 # ---------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------
 
 # The sign-off run refuses a folder that holds files of another run
-rm -rf build/signoff/ijssel_hlr
+rm -rf build/signoff/ijssel_hlr build/signoff/ijssel_hlr_eco1
 step signoff_run     signoff run signoff/ijssel_hlr.toml -j "${FLOW_CORES:-8}" ${SIGNOFF_ARGS:-}
 tail -1 build/signoff/signoff_run.log | tee -a "${summary}"
+step eco_signoff_run signoff run signoff/ijssel_hlr_eco1.toml -j "${FLOW_CORES:-8}" ${SIGNOFF_ARGS:-}
+tail -1 build/signoff/eco_signoff_run.log | tee -a "${summary}"
 
 # ---------------------------------------------------------------
 # Project checks and their bad inputs
@@ -65,5 +71,12 @@ step stall_paths     make stall-paths
 step stall_paths_bad make stall-paths-bad
 step floorplan       make check-floorplan
 step floorplan_bad   make check-floorplan-bad
+
+# The same checks on the release 1.1 database
+step eco_scan_shift  make eco-scan-shift
+step eco_reset_xcheck make eco-reset-xcheck
+step eco_utilization make eco-utilization
+step eco_clock_report make eco-clock-report
+step eco_stall_paths make eco-stall-paths
 
 exit ${status}

@@ -6,15 +6,16 @@
 # Usage: scripts/stall_paths.sh RESULTS_FOLDER [EXTRA_SDC]
 # The parasitics are those that the sign-off run extracted, at maximum RC
 # for the slow corner and minimum RC for the fast one (HLR_PARASITICS).
+# HLR_CHECK_OUT names the report folder (default build/stall).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 results="$1"
 extra="${2:-}"
-out=build/stall
+out="${HLR_CHECK_OUT:-build/stall}"
 # A run with an extra constraint file writes apart, to keep the report
 if [ -n "${extra}" ]; then
-  out=build/stall/extra
+  out="${out}/extra"
 fi
 mkdir -p "${out}"
 

@@ -80,11 +80,44 @@ may not reach inside the design, so they stand with their reasons in
 `runs/README.rst` has the table of runs and the records of the runs that
 decided something.
 
+## Release 1.1
+
+Release 1.1 makes `STATUS.PASS_DONE` write-1-to-clear: a write of 1 to bit 2
+with `WSTRB[0]` high clears it, and a pass that completes at the edge at
+which the write takes effect leaves it set. Nothing else changes. The
+behaviour of each release is in `doc/interface.rst` (sections 4.3, 5 and 6)
+and the specification's register text, and the change's review in
+`doc/design_review.rst`, section 6.
+
+The change is an ECO on the route-9 database. The committed RTL, bench,
+model, flow and constraints stay those of release 1.0, so `make gds` still
+builds release 1.0. `make eco` applies `eco/pass_done_w1c.patch` to a copy in
+`build/eco1/src`, synthesizes it, copies the changed cones into the release
+database (4 cells added, 3 removed, none moved), routes the changed nets with
+every other net held, and writes GDS and the corner reports.
+`signoff/ijssel_hlr_eco1.toml` signs it off against the patched netlist and
+RTL, with the release database as its `[frozen]` start and goals on the
+ECO's figures, and `make eco-handoff` writes its views. The run record is
+`runs/eco1-1.rst`.
+
+![Cells and wires of the ECO, run eco1-2](runs/eco1-1.png)
+
+**Release 1.1 is not signed off.** Sign-off of run eco1-2 gave `SIGNOFF FAIL
+ijssel_hlr_eco1: 29 passed; failed: routing, drc`. Equivalence with the
+patched netlist, the RTL comparison, the frozen check, the goals, the three
+planted faults, bench, gate simulation, mutants (27/30, 15/20), coverage,
+timing (setup +0.333 ns slow, hold +0.044 ns fast, as release 1.0),
+electrical, LVS and IR passed. Three Metal2 spacing faults beside the ECO's
+wires remain, listed in `signoff/pending` with their cause, and a clean
+`make signoff` that builds both releases has not been run. Release 1.0 is
+unchanged and still signed off.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
 model's self-test, checks that the committed cases equal what the generator
-writes, runs `signoff run signoff/ijssel_hlr.toml --only lock,design,bench,coverage,mutants`,
+writes, runs `signoff run signoff/ijssel_hlr.toml --only lock,design,bench,coverage,mutants`
+and the same on release 1.1's patched copy (`signoff/ijssel_hlr_eco1.toml`),
 runs the four-state reset check (`scripts/reset_xcheck.sh`) and shows it
 failing on its bad input, takes the flow through global placement, runs
 `signoff run --early` on the placed database, and holds the placed design to
@@ -102,6 +135,7 @@ failing on its bad input). It takes about 10 minutes on 8 cores.
 | `make handoff` | GDS, abstract LEF, netlist, Liberty at slow, typical and fast, SPEF at maximum, nominal and minimum RC and SDC by mode into `build/handoff`, each checked and loaded once as an integrator would |
 | `make scan-shift`, `make utilization` | Scan shift simulation through every chain, and utilization at the start of placement and on the final database |
 | `make picture` | Picture of the routed design |
+| `make eco` | Release 1.1: the ECO on the release database in `build/eco1` (`make eco-handoff` for its views, `make eco-picture` for its picture) |
 | `make stall-paths`, `make clock-report` | Stall path report on the sign-off parasitics, and clock arrivals by sink group on the routed design |
 
 The tools needed are those installed on the build machine: the `signoff`
