@@ -62,8 +62,10 @@ in its routing check and in DRC (rule M2.b, 0.21 um), at (550.08, 617.59),
 and a held one (``frame_release``, ``net12569``, ``_28807_``). With these
 three nets released from the first pass (``eco/pass_done_w1c.released``),
 run eco1-3 left one fault, between ``frame_release`` and held ``_23881_``
-at (542.40, 625.99) um (routing check only). ``_23881_`` was added to the
-list; that run (eco1-4) was not finished or checked before this record.
+at (542.40, 625.99) um (routing check only). With ``_23881_`` added, run
+eco1-4, which is the committed flow, released ten held nets in all and
+passed sign-off's routing check (``--only routing``: 6 of 6). The other
+checks, DRC among them, were not run on eco1-4.
 
 3. Results
 ==========

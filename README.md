@@ -108,7 +108,10 @@ patched netlist, the RTL comparison, the frozen check, the goals, the three
 planted faults, bench, gate simulation, mutants (27/30, 15/20), coverage,
 timing (setup +0.333 ns slow, hold +0.044 ns fast, as release 1.0),
 electrical, LVS and IR passed. Three Metal2 spacing faults beside the ECO's
-wires remain, listed in `signoff/pending` with their cause, and a clean
+wires remain, listed in `signoff/pending` with their cause. With the held
+neighbours of `eco/pass_done_w1c.released` routed again (run eco1-4, the
+committed flow), sign-off's routing check passed, but the whole sign-off,
+DRC included, has not been run on that database, and a clean
 `make signoff` that builds both releases has not been run. Release 1.0 is
 unchanged and still signed off.
 
