@@ -499,8 +499,12 @@ No fault was found in the RTL. The findings below concern the documents.
        software polls ``PASS_DONE``. The meeting case is stated as the edge
        at which the pass sets the bit (Interface, sections 5.2 and 6;
        Specification register text). The bench's sweep in ``test=axi``
-       checks the meeting edge from the ports. No run sweeps a read across
-       the end of a pass for the 010, 000, 100 sequence; this stays open.
+       checks the meeting edge from the ports, and its read sweep places a
+       ``STATUS`` read at four ``axi_clk`` offsets around the set edge for
+       both frame ends and expects 010, then 000 at exactly one sample
+       edge, then 100. The run fails if no read samples the 000 edge.
+       A planted fault in which ``PASS_BUSY`` reads one edge late fails
+       this sweep and no other check of the bench.
    * - B2
      - The Interface gave the edge at which a register write takes effect
        but not the edge that a register read samples, and had no row for a
@@ -508,8 +512,9 @@ No fault was found in the RTL. The findings below concern the documents.
      - Low
      - The Interface, section 5.1, now says that a register read returns
        the value held after the first ``clk`` edge after the address
-       transfer, and section 6 has the row. The bench reads ``STATUS``
-       after each event and does not sweep a read across a set.
+       transfer, and section 6 has the row. The same read sweep in
+       ``test=axi`` takes the sample edge from the ports and fails if no
+       read samples the set edge itself.
 
 The cases that held are a clear and a set at the same edge and a clear one
 edge before the set (bit set), clears after the set (bit clear), WSTRB 0xE

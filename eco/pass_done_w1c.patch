@@ -183,10 +183,10 @@ index 16d303e..8431e6a 100644
        4:       return 32'h0000_C000;
        5:       return 32'h0000_4000;
 diff --git a/tb/ijssel_hlr_tb.sv b/tb/ijssel_hlr_tb.sv
-index e7f5ff3..99eb108 100644
+index e7f5ff3..8339e1f 100644
 --- a/tb/ijssel_hlr_tb.sv
 +++ b/tb/ijssel_hlr_tb.sv
-@@ -297,6 +297,35 @@ module ijssel_hlr_tb;
+@@ -297,6 +297,40 @@ module ijssel_hlr_tb;
      end
    end
  
@@ -194,25 +194,30 @@ index e7f5ff3..99eb108 100644
 +  // Port event edges
 +  // ---------------------------------------------------------------
 +
-+  // Edges are numbered as cycle_count after them. An AXI write transfers
++  // Edges are numbered as cycle_count after them. An AXI address transfers
 +  // at an axi_clk edge, which is a clk edge whose previous falling clk edge
 +  // saw axi_clk low.
 +  logic   ready_sample     = 1'b0;
 +  logic   write_sample     = 1'b0;
++  logic   read_sample      = 1'b0;
 +  logic   axi_edge_next    = 1'b0;
 +  longint write_edge       = 0;
++  longint read_edge        = 0;
 +  longint hold_start_edge  = 0;
 +  longint hold_end_edge    = 0;
 +
 +  always @(negedge clk) begin
 +    ready_sample  <= pix_in_ready;
 +    write_sample  <= s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
++    read_sample   <= s_axi_arvalid && s_axi_arready;
 +    axi_edge_next <= !axi_clk;
 +  end
 +
-+  // Write transfer, and the first ready edge after an accepted end of frame
++  // Write and read transfers, and the first ready edge after an accepted
++  // end of frame
 +  always @(posedge clk) begin
 +    if (axi_edge_next && write_sample) write_edge <= cycle_count + 1;
++    if (axi_edge_next && read_sample) read_edge <= cycle_count + 1;
 +    if (ready_sample && hold_start_edge != u_source.last_eof_edge && cycle_count + 1 > u_source.last_eof_edge) begin
 +      hold_start_edge <= u_source.last_eof_edge;
 +      hold_end_edge   <= cycle_count + 1;
@@ -222,7 +227,7 @@ index e7f5ff3..99eb108 100644
    // ---------------------------------------------------------------
    // Timing tasks
    // ---------------------------------------------------------------
-@@ -733,9 +762,10 @@ module ijssel_hlr_tb;
+@@ -733,9 +767,10 @@ module ijssel_hlr_tb;
      logic [14:0]  holes     [$];
      logic [14:0]  unaligned [$];
  
@@ -234,7 +239,7 @@ index e7f5ff3..99eb108 100644
  
      // Reset values
      for (int i = 0; i < 12; i++) read_image(15'(4 * i), "reset value");
-@@ -885,6 +915,8 @@ module ijssel_hlr_tb;
+@@ -885,6 +920,8 @@ module ijssel_hlr_tb;
      write_expect(ADDR_STATUS, 32'h1, 4'h1, 0, RESP_OKAY, "STATUS write 1");
      read_value(ADDR_STATUS, data, response);
      if (data[STATUS_GEOM_ERR]) fail("STATUS.GEOM_ERR not cleared by writing 1");
@@ -243,7 +248,7 @@ index e7f5ff3..99eb108 100644
      finish_run();
    endtask
  
-@@ -968,6 +1000,145 @@ module ijssel_hlr_tb;
+@@ -968,6 +1005,219 @@ module ijssel_hlr_tb;
      u_checker.set_ready(READY_HIGH, 100);
    endtask
  
@@ -290,6 +295,10 @@ index e7f5ff3..99eb108 100644
 +    int          axi_parity;
 +    int          meetings;
 +    bit          done_now;
++    longint      read_launch;
++    longint      read_lead;
++    int          both_low_samples;
++    int          set_samples;
 +
 +    write_expect(ADDR_CTRL, 32'h1, 4'hF, 0, RESP_OKAY, "PASS_EN");
 +
@@ -381,6 +390,76 @@ index e7f5ff3..99eb108 100644
 +    end
 +    if (meetings == 0) fail("PASS_DONE sweep: no clearing write met a completing pass");
 +
++    // Read lead from launch to address transfer
++    write_expect(ADDR_STATUS, 32'h4, 4'h1, 0, RESP_OKAY, "PASS_DONE clear before the read sweep");
++    @(posedge axi_clk);
++    #(period_ns / 8.0);
++    read_launch = cycle_count;
++    expect_status(1'b0, "PASS_DONE before the read sweep");
++    read_lead = read_edge - read_launch;
++    if (read_lead < 2) fail($sformatf("PASS_DONE read sweep: address transfer %0d edges after launch", read_lead));
++
++    // STATUS read swept across the end of a pass. A read samples at the clk
++    // edge after its address transfer, which is never an axi_clk edge, so
++    // the two frame ends reach both sides of the set edge. PASS_BUSY falls
++    // one edge before PASS_DONE is set, so bits 2:0 read 010, then 000 at
++    // exactly one sample edge, then 100.
++    both_low_samples = 0;
++    set_samples      = 0;
++    for (int shift = 0; shift < 2; shift++) begin
++      for (int offset = -2; offset <= 1; offset++) begin
++        longint      predicted;
++        longint      address_edge;
++        longint      launch;
++        longint      sample_edge;
++        longint      delta;
++        bit          ok;
++        logic [31:0] status;
++        logic [31:0] expected;
++
++        send_frame(shift, eof_edge);
++        predicted    = eof_edge + pass_length[shift];
++        address_edge = predicted - 1 - ((predicted - 1 - longint'(axi_parity)) % 2) + 2 * offset;
++        launch       = address_edge - read_lead;
++        if (launch <= cycle_count + 1) begin
++          fail($sformatf("PASS_DONE read sweep: pass of %0d edges too short to place the read", pass_length[shift]));
++          break;
++        end
++        while (cycle_count < launch) begin
++          @(posedge axi_clk);
++          #(period_ns / 8.0);
++        end
++        u_axi.issue(1, '0, '0, '0, ADDR_STATUS, 0, 4000);
++        u_axi.complete(ok);
++        status = u_axi.result_rdata;
++        if (!ok || u_axi.result_rresp != RESP_OKAY)
++          fail($sformatf("PASS_DONE read sweep: STATUS read answered %b", u_axi.result_rresp));
++        wait_pass_end(eof_edge, set_edge);
++        sample_edge = read_edge + 1;
++        delta       = sample_edge - set_edge;
++        if (delta <= -2)
++          expected = 32'h2;
++        else if (delta == -1)
++          expected = 32'h0;
++        else
++          expected = 32'h4;
++
++        note($sformatf("PASS_DONE read sweep: offset %0d axi_clk, shift %0d, address at edge %0d, sample at edge %0d, set at edge %0d, reads %03b",
++                       offset, shift, read_edge, sample_edge, set_edge, status[2:0]));
++        if (status != expected)
++          fail($sformatf("PASS_DONE read sweep: offset %0d, shift %0d, sample %0d edges from the set: STATUS %h, expected %h",
++                         offset, shift, delta, status, expected));
++        if (delta == -1) both_low_samples++;
++        if (delta == 0) set_samples++;
++
++        // A set after the sample is seen by the next read
++        expect_status(1'b1, "PASS_DONE on the read after a sweep point");
++        write_expect(ADDR_STATUS, 32'h4, 4'h1, 0, RESP_OKAY, "PASS_DONE clear after a sweep point");
++      end
++    end
++    if (both_low_samples == 0) fail("PASS_DONE read sweep: no read sampled the edge between PASS_BUSY falling and the set");
++    if (set_samples == 0) fail("PASS_DONE read sweep: no read sampled the edge at which PASS_DONE is set");
++
 +    u_source.eof_gap          = 0;
 +    u_source.random_frame_end = 1'b0;
 +    drain(20000);
@@ -389,7 +468,7 @@ index e7f5ff3..99eb108 100644
    // ===============================================================
    // reset_core: rst_n in mid-traffic, accesses around it, restart
    // ===============================================================
-@@ -986,6 +1157,7 @@ module ijssel_hlr_tb;
+@@ -986,6 +1236,7 @@ module ijssel_hlr_tb;
      int          width;
      int          height;
      bit          legal;
@@ -397,7 +476,7 @@ index e7f5ff3..99eb108 100644
  
      watchdog_limit = 200000;
      begin_run();
-@@ -1076,9 +1248,15 @@ module ijssel_hlr_tb;
+@@ -1076,9 +1327,15 @@ module ijssel_hlr_tb;
        wait_position(frame_first(2) + 5);
        frame_geometry(1, width, height, legal);
        check_pass_status(register_image[1][0] && legal, 1'b0, "after the pass of frame 1");
@@ -413,7 +492,7 @@ index e7f5ff3..99eb108 100644
      read_expect(ADDR_FRAME_COUNT, u_source.case_frames, RESP_OKAY, "FRAME_COUNT after a restart");
      if (legal) read_expect(ADDR_FRAME_SIZE, (height << 16) | width, RESP_OKAY, "FRAME_SIZE after a restart");
      finish_run();
-@@ -1515,6 +1693,11 @@ module ijssel_hlr_tb;
+@@ -1515,6 +1772,11 @@ module ijssel_hlr_tb;
        if (pass_expected && f + 1 < u_source.case_frames) begin
          wait_position(frame_first(f + 1) + 1);
          check_pass_status(1'b1, 1'b0, $sformatf("next frame after the pass of frame %0d", f));

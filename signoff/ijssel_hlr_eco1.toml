@@ -141,3 +141,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/eco1_faults/clear_wins.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1_faults/busy_falls_late.patch"
+fails = "bench"
