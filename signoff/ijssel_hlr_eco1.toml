@@ -50,12 +50,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Nets: 10 whose pins change (7 release nets that gain a load and 3 new
-# nets), and at most 10 held neighbours that the routing passes release
-# beside the touched pins.
+# Nets: 11 whose pins change (7 release nets that gain or lose a pin and
+# 4 new nets, the "touched" lines of eco.rpt), the 3 output nets of the
+# removed gates, which sign-off counts as rerouted, and at most 10 held
+# neighbours that the routing passes release beside the touched pins.
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 24
 
 # Slack: setup at the slow corner within 2% of the period of release 1.0's
 # +0.333 ns, and hold at the fast corner no more than 10 ps below its
