@@ -45,6 +45,10 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-9    616e9f4   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.058
    signoff-6  616e9f4   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    eco1-2     (9)       sign-off     +0.333 (4) 0.000 (4) +0.044    0          3 (10)    1.184 (7)
+   route-10   675efea   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.058
+   signoff-7  675efea   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   eco1-5     675efea   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   eco1-6     bc872c5   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -88,13 +92,19 @@ first ``make signoff`` from a clean checkout, signoff-2) , ``route-5.rst``
 request, the flow at the sign-off corners and the timing ECO, signoff-4) and
 ``route-7.rst`` (the register leaves balanced on the routed tree) and
 ``route-9.rst`` (the release run of release 1.0, signoff-6, with route-8 and
-signoff-5 on the same build inputs). ``signoff.csv`` holds the figures of
-signoff-6, and ``route-9-stall-paths.txt`` an excerpt of its stall path
-report.
+signoff-5 on the same build inputs), and ``route-9-stall-paths.txt`` holds
+an excerpt of its stall path report.
 
 Note (9): release 1.1, the ECO of ``eco/`` on the route-9 database, built in
 the work tree before the commit that records it, without
 ``eco/pass_done_w1c.released``; sign-off with ``signoff/ijssel_hlr_eco1.toml``.
 Note (10): three Metal2 spacing faults (routing check and DRC rule M2.b)
 beside wires of the ECO. ``eco1-1.rst`` is its record.
+
+route-10, signoff-7 and the ECO database of eco1-5 and eco1-6 come from
+one ``make signoff`` on a clean checkout of 675efea (rebuild-3), and
+``eco1-5.rst`` is its record. eco1-5 failed on two stale
+``signoff/pending`` rows and the rerouted-net goal, eco1-6 is the sign-off of
+the same build on bc872c5, and release-2 the ``--release`` run beside it.
+``signoff.csv`` holds the figures of signoff-7 and eco1-6.
 

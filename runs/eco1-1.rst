@@ -32,7 +32,8 @@ D pins move to the new logic. No new pin lands on a net between ``clk`` and
    Added                   eco1_00 nor2_1, eco1_01 inv_1, eco1_02 nand3_1,
                            eco1_03 a21o_1
    Removed                 _79255_ inv_1, _79256_ o21ai_1, _79323_ nand2b_1
-   Nets with changed pins  10 (7 release nets gain a load, 3 new nets)
+   Nets with changed pins  11 (7 release nets gain or lose a pin, 4 new
+                           nets), and 3 nets leave with the removed gates
    ======================= =====================================================
 
 2. Routing

@@ -18,12 +18,16 @@ sides.
 
 ## Status
 
-The design is **signed off**. `make signoff` on a clean checkout of commit
-616e9f4 (run route-9, sign-off run signoff-6) built every stage to GDS and
-the hand-off views and gave `SIGNOFF PASS ijssel_hlr: 29 passed`, with
-`signoff/pending` empty. Every project check passed and each failed on its
-bad input. `signoff run signoff/ijssel_hlr.toml --release` passed on the same
-build. Only a `SIGNOFF PASS` from the `signoff` command counts as signed off.
+The design is **signed off** in two releases. Release 1.0 (commit 616e9f4)
+is the design built from the committed RTL. `make signoff` on a clean
+checkout of it (run route-9, sign-off run signoff-6) built every stage to
+GDS and the hand-off views and gave `SIGNOFF PASS ijssel_hlr: 29 passed`,
+with `signoff/pending` empty. Every project check passed and each failed on
+its bad input. `signoff run signoff/ijssel_hlr.toml --release` passed on the
+same build. Release 1.1 (commit bc872c5) is a functional ECO on that
+database and is signed off with its own configuration (section Release 1.1
+below). Only a `SIGNOFF PASS` from the `signoff` command counts as signed
+off.
 
 ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
 flat timing across levels is run, and sign-off's `levels` check has nothing
@@ -89,31 +93,53 @@ behaviour of each release is in `doc/interface.rst` (sections 4.3, 5 and 6)
 and the specification's register text, and the change's review in
 `doc/design_review.rst`, section 6.
 
-The change is an ECO on the route-9 database. The committed RTL, bench,
+The change is an ECO on the release 1.0 database. The committed RTL, bench,
 model, flow and constraints stay those of release 1.0, so `make gds` still
 builds release 1.0. `make eco` applies `eco/pass_done_w1c.patch` to a copy in
 `build/eco1/src`, synthesizes it, copies the changed cones into the release
 database (4 cells added, 3 removed, none moved), routes the changed nets with
-every other net held, and writes GDS and the corner reports.
-`signoff/ijssel_hlr_eco1.toml` signs it off against the patched netlist and
-RTL, with the release database as its `[frozen]` start and goals on the
-ECO's figures, and `make eco-handoff` writes its views. The run record is
-`runs/eco1-1.rst`.
+every other net held, releasing the held neighbours listed in
+`eco/pass_done_w1c.released` and those that block the new wires, and writes
+GDS and the corner reports. `signoff/ijssel_hlr_eco1.toml` signs it off
+against the patched netlist and RTL, with the release database as its
+`[frozen]` start, goals on the ECO's figures and four planted faults that
+the bench must catch. `make eco-handoff` writes its views to
+`build/handoff-eco1`.
 
-![Cells and wires of the ECO, run eco1-2](runs/eco1-1.png)
+![Cells and wires of the ECO, run eco1-5](runs/eco1-5.png)
 
-**Release 1.1 is not signed off.** Sign-off of run eco1-2 gave `SIGNOFF FAIL
-ijssel_hlr_eco1: 29 passed; failed: routing, drc`. Equivalence with the
-patched netlist, the RTL comparison, the frozen check, the goals, the three
-planted faults, bench, gate simulation, mutants (27/30, 15/20), coverage,
-timing (setup +0.333 ns slow, hold +0.044 ns fast, as release 1.0),
-electrical, LVS and IR passed. Three Metal2 spacing faults beside the ECO's
-wires remain, listed in `signoff/pending` with their cause. With the held
-neighbours of `eco/pass_done_w1c.released` routed again (run eco1-4, the
-committed flow), sign-off's routing check passed, but the whole sign-off,
-DRC included, has not been run on that database, and a clean
-`make signoff` that builds both releases has not been run. Release 1.0 is
-unchanged and still signed off.
+Release 1.1 is commit bc872c5 and is **signed off**. `make signoff
+HLR_RUN=rebuild-3 SIGNOFF_ARGS=--record` on a clean checkout of commit
+675efea, whose build inputs equal those of bc872c5, built both releases and
+their views, gave `SIGNOFF PASS ijssel_hlr: 29 passed` for release 1.0
+(signoff-7) and passed every project check on both databases, each failing
+on its bad input. Sign-off of the ECO database of that build on bc872c5
+(eco1-6, `--record`) gave `SIGNOFF PASS ijssel_hlr_eco1: 31 passed`, and
+`signoff run signoff/ijssel_hlr_eco1.toml --release` on the same build
+(release-2) gave `SIGNOFF PASS ijssel_hlr_eco1: 32 passed`. The ECO's own
+sign-off inside rebuild-3 was stopped, because 675efea still listed two
+`signoff/pending` rows that the database no longer fails and a goal on
+rerouted nets that had left out the removed gates' nets (run record
+`runs/eco1-5.rst`). One `make signoff` on a clean checkout of bc872c5 that
+runs both sign-offs in one go is listed as open in `signoff/pending`.
+
+In both sign-offs the RTL comparison proves 16,720 of its 16,723 compare
+points. The remaining three, bit 25 of `p21_product` in each encoder lane,
+rest on 20,000 random cycles, as sign-off's note says.
+
+The ECO's goals and the results of eco1-6 are listed below.
+
+| Figure | Goal | eco1-6 |
+|---|---|---|
+| Cells added, removed | at most 4, 3 | 4, 3 |
+| Cells moved, resized | 0, 0 | 0, 0 |
+| Nets routed again | at most 24 | 23 |
+| Setup, slow corner, maximum RC | at least +0.166 ns | +0.332 ns (release 1.0: +0.333 ns) |
+| Hold, fast corner, minimum RC, both modes | at least +0.034 ns | +0.044 ns (release 1.0: +0.044 ns) |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged, 3 removed cells listed |
+| Planted faults caught by the bench | 4 of 4 | 4 of 4 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 15 of 20; 98.0% lines, 95.9% branches |
+| Routing, DRC, LVS | clean, no waiver | 0 router violations, 0 DRC violations (SRAMs as black boxes), LVS passed |
 
 ## Building and testing
 
@@ -134,7 +160,7 @@ failing on its bad input). It takes about 10 minutes on 8 cores.
 | `make cases` | Regenerates `tests/cases/` from `model/make_cases.py` |
 | `make global_place` | Synthesis, floorplan, scan replacement, power grid, pins and global placement |
 | `make gds` | The whole flow to GDS, with the timing ECO after detailed routing and the final timing of both modes at the sign-off corners (`make corners`) |
-| `make signoff` | Every stage from the checkout to GDS, the hand-off views, the full sign-off run and every project check with its bad input; summary in `build/signoff/summary.txt` (about 95 minutes on 8 cores; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Release 1.0 from the checkout to GDS, the release 1.1 ECO on it, the hand-off views of both, both sign-off runs and every project check on both databases with its bad input; summary in `build/signoff/summary.txt` (about 2 hours 10 minutes on 8 cores; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make handoff` | GDS, abstract LEF, netlist, Liberty at slow, typical and fast, SPEF at maximum, nominal and minimum RC and SDC by mode into `build/handoff`, each checked and loaded once as an integrator would |
 | `make scan-shift`, `make utilization` | Scan shift simulation through every chain, and utilization at the start of placement and on the final database |
 | `make picture` | Picture of the routed design |
