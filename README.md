@@ -49,9 +49,11 @@ HLR_RUN=route-9 SIGNOFF_ARGS=--record` on a clean checkout, 8 threads, whose
 sign-off figures are in `runs/signoff.csv`, followed by `signoff run
 signoff/ijssel_hlr.toml --release` on the same build (release-1), which
 compared the run's figures with `runs/signoff.csv` and gave `SIGNOFF PASS
-ijssel_hlr: 30 passed`. The
-hand-off views are those that `make handoff` writes to `build/handoff`
-(`doc/integration.rst`). Later commits change only documents and records.
+ijssel_hlr: 30 passed`. The hand-off views are those that `make handoff`
+writes to `build/handoff` (`doc/integration.rst`). Later commits leave its
+build inputs as they are and add release 1.1 beside it. The rebuild of
+release 1.1 (rebuild-3 on commit 675efea) built release 1.0 again with the
+same final timing (route-10) and the same sign-off figures (signoff-7).
 
 The targets and the results of the release run are listed below.
 
