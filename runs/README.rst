@@ -49,6 +49,9 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    signoff-7  675efea   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    eco1-5     675efea   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    eco1-6     bc872c5   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   route-11   bc872c5   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.058
+   signoff-8  bc872c5   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   eco1-7     bc872c5   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -106,5 +109,10 @@ one ``make signoff`` on a clean checkout of 675efea (rebuild-3), and
 ``eco1-5.rst`` is its record. eco1-5 failed on two stale
 ``signoff/pending`` rows and the rerouted-net goal, eco1-6 is the sign-off of
 the same build on bc872c5, and release-2 the ``--release`` run beside it.
-``signoff.csv`` holds the figures of signoff-7 and eco1-6.
+route-11, signoff-8 and eco1-7 come from the release run of release 1.1,
+``make signoff`` on a clean checkout of bc872c5 (rebuild-4), which built the
+same two databases. ``signoff.csv`` holds the figures of signoff-8 and
+eco1-7, equal to those of signoff-7 and eco1-6, and
+``eco1-7-stall-paths.txt`` an excerpt of the ECO database's stall path
+report.
 

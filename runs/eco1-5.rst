@@ -1,10 +1,10 @@
 .. ---------------------------------------------------------------
-.. eco1-5.rst  Release run of release 1.1
+.. eco1-5.rst  Rebuilds and sign-off of release 1.1
 .. ---------------------------------------------------------------
 
-===================================
-eco1-5: release run of release 1.1
-===================================
+=============================================
+eco1-5 to eco1-7: sign-off of release 1.1
+=============================================
 
 1. Runs
 =======
@@ -27,7 +27,7 @@ databases.
    eco_handoff          102 s   pass
    signoff_run          1889 s  ``SIGNOFF PASS ijssel_hlr: 29 passed`` (signoff-7)
    eco_signoff_run      482 s   stopped, see below
-   project checks       286 s   pass, each with its bad input failing
+   project checks       304 s   pass, each with its bad input failing
    ==================== ======= ================================================
 
 route-10 equals route-9: the flow's final report at the sign-off corners
@@ -141,10 +141,40 @@ same figures.
                            hold +0.226 ns (fast)
    ======================= =====================================================
 
-The ECO's stall path report reads the parasitics of
-``build/signoff/ijssel_hlr_eco1``.
+The ECO's stall path report reads the parasitics in
+``build/signoff/ijssel_hlr_eco1``. In rebuild-3 these came from eco1-6,
+which was running beside it, and in rebuild-4 from eco1-7. Both gave the
+figures above.
 
-5. Picture
+5. Release run
+==============
+
+``make signoff HLR_RUN=rebuild-4 FLOW_CORES=8 SIGNOFF_ARGS=--record`` then
+ran on a clean clone of bc872c5 with an empty build folder, while the runs
+of section 3 and a CI run shared the machine. It built the same release
+database (route-11) and the same ECO database as rebuild-3, byte for byte
+(equal SHA-256 of both ``6_final.odb`` files), and every step passed with
+``signoff/pending`` empty.
+
+.. table:: Steps of the rebuild-4 run (``build/signoff/summary.txt``)
+
+   ==================== ======= ================================================
+   Step                 Time    Result
+   ==================== ======= ================================================
+   flow                 3487 s  pass, route-11
+   handoff              127 s   pass
+   eco                  665 s   pass
+   eco_handoff          156 s   pass
+   signoff_run          1984 s  ``SIGNOFF PASS ijssel_hlr: 29 passed`` (signoff-8)
+   eco_signoff_run      1818 s  ``SIGNOFF PASS ijssel_hlr_eco1: 31 passed`` (eco1-7)
+   project checks       227 s   pass, each with its bad input failing
+   ==================== ======= ================================================
+
+Its figures in ``signoff.csv`` equal those of signoff-7 and eco1-6, and its
+project checks gave the figures of section 4. ``eco1-7-stall-paths.txt`` is
+an excerpt of the ECO database's stall path report.
+
+6. Picture
 ==========
 
 ``eco1-5.png`` (``make eco-picture``) shows the ECO database of rebuild-3

@@ -110,28 +110,29 @@ the bench must catch. `make eco-handoff` writes its views to
 
 ![Cells and wires of the ECO, run eco1-5](runs/eco1-5.png)
 
-Release 1.1 is commit bc872c5 and is **signed off**. `make signoff
-HLR_RUN=rebuild-3 SIGNOFF_ARGS=--record` on a clean checkout of commit
-675efea, whose build inputs equal those of bc872c5, built both releases and
-their views, gave `SIGNOFF PASS ijssel_hlr: 29 passed` for release 1.0
-(signoff-7) and passed every project check on both databases, each failing
-on its bad input. Sign-off of the ECO database of that build on bc872c5
-(eco1-6, `--record`) gave `SIGNOFF PASS ijssel_hlr_eco1: 31 passed`, and
-`signoff run signoff/ijssel_hlr_eco1.toml --release` on the same build
-(release-2) gave `SIGNOFF PASS ijssel_hlr_eco1: 32 passed`. The ECO's own
-sign-off inside rebuild-3 was stopped, because 675efea still listed two
+Release 1.1 is commit bc872c5 and is **signed off**. Its release run is
+rebuild-4: `make signoff HLR_RUN=rebuild-4 SIGNOFF_ARGS=--record` on a clean
+checkout of bc872c5, 8 threads. It built release 1.0 to GDS (route-11, the
+same database as route-9), the ECO on it and the views of both, gave
+`SIGNOFF PASS ijssel_hlr: 29 passed` (signoff-8) and `SIGNOFF PASS
+ijssel_hlr_eco1: 31 passed` (eco1-7), and passed every project check on
+both databases, each failing on its bad input, with `signoff/pending`
+empty. Before it, rebuild-3 on commit 675efea, whose build inputs equal
+those of bc872c5, built the same two databases, and on that build the ECO's
+sign-off (eco1-6) and `signoff run signoff/ijssel_hlr_eco1.toml --release`
+(release-2) gave `SIGNOFF PASS ijssel_hlr_eco1: 31 passed` and `32 passed`.
+Its own ECO sign-off was stopped, because 675efea still listed two
 `signoff/pending` rows that the database no longer fails and a goal on
 rerouted nets that had left out the removed gates' nets (run record
-`runs/eco1-5.rst`). One `make signoff` on a clean checkout of bc872c5 that
-runs both sign-offs in one go is listed as open in `signoff/pending`.
+`runs/eco1-5.rst`). Later commits change only documents and records.
 
 In both sign-offs the RTL comparison proves 16,720 of its 16,723 compare
 points. The remaining three, bit 25 of `p21_product` in each encoder lane,
 rest on 20,000 random cycles, as sign-off's note says.
 
-The ECO's goals and the results of eco1-6 are listed below.
+The ECO's goals and the results of eco1-7 are listed below.
 
-| Figure | Goal | eco1-6 |
+| Figure | Goal | eco1-7 |
 |---|---|---|
 | Cells added, removed | at most 4, 3 | 4, 3 |
 | Cells moved, resized | 0, 0 | 0, 0 |
