@@ -10,8 +10,10 @@ export TMPDIR ?= /tmp
 
 include flow/flow.mk
 include eco/eco.mk
+include grade/grade.mk
 
 .PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan check-floorplan-bad signoff reset-xcheck reset-xcheck-bad clock-report stall-paths stall-paths-bad
+.PHONY: clock-report-period-bad stall-paths-period-bad supply-pins supply-pins-bad
 
 ci:
 	bash scripts/ci.sh
@@ -70,6 +72,39 @@ stall-paths:
 # The report must fail with a core clock that no stall path can meet
 stall-paths-bad:
 	! bash scripts/stall_paths.sh $(FLOW_RESULTS) tests/cases/stall_bad/short_period.sdc
+
+# Both reports must refuse constraints whose clk period is not the design's
+PERIOD_BAD_DESIGN = tests/cases/period_bad/design.json
+CLOCK_PERIOD_BAD  = $(or $(HLR_CHECK_OUT),build/clock)/period_bad
+STALL_PERIOD_BAD  = $(or $(HLR_CHECK_OUT),build/stall)/period_bad
+
+clock-report-period-bad:
+	rm -f $(CLOCK_PERIOD_BAD)/slow.log $(CLOCK_PERIOD_BAD)/fast.log
+	! HLR_DESIGN_JSON=$(PERIOD_BAD_DESIGN) HLR_CHECK_OUT=$(CLOCK_PERIOD_BAD) bash scripts/clock_report.sh $(FLOW_RESULTS)
+	grep -q "^clock report (slow): clk period [0-9.]* ns differs from the design's 6.000 ns$$" $(CLOCK_PERIOD_BAD)/slow.log
+	grep -q "^clock report (fast): clk period [0-9.]* ns differs from the design's 6.000 ns$$" $(CLOCK_PERIOD_BAD)/fast.log
+
+stall-paths-period-bad:
+	rm -f $(STALL_PERIOD_BAD)/slow.log $(STALL_PERIOD_BAD)/fast.log
+	! HLR_DESIGN_JSON=$(PERIOD_BAD_DESIGN) HLR_CHECK_OUT=$(STALL_PERIOD_BAD) bash scripts/stall_paths.sh $(FLOW_RESULTS)
+	grep -q "^stall paths (slow): clk period [0-9.]* ns differs from the design's 6.000 ns$$" $(STALL_PERIOD_BAD)/slow.log
+	grep -q "^stall paths (fast): clk period [0-9.]* ns differs from the design's 6.000 ns$$" $(STALL_PERIOD_BAD)/fast.log
+
+# The grade's abstract must keep release 1.0's TopMetal1 straps
+SUPPLY_LEF         ?= build/g133/handoff/ijssel_hlr.lef
+SUPPLY_RELEASE_LEF ?= build/handoff/ijssel_hlr.lef
+SUPPLY_BAD         ?= build/supply
+
+supply-pins:
+	$(PYTHON) scripts/supply_pins.py $(SUPPLY_LEF) $(SUPPLY_RELEASE_LEF)
+
+supply-pins-bad:
+	rm -f $(SUPPLY_BAD)/shifted_strap.lef $(SUPPLY_BAD)/supply_pins_bad.log
+	mkdir -p $(SUPPLY_BAD)
+	$(PYTHON) tests/cases/supply_pins_bad/shift_strap.py $(SUPPLY_RELEASE_LEF) $(SUPPLY_BAD)/shifted_strap.lef
+	! $(PYTHON) scripts/supply_pins.py $(SUPPLY_BAD)/shifted_strap.lef $(SUPPLY_RELEASE_LEF) > $(SUPPLY_BAD)/supply_pins_bad.log
+	grep -q "^FAIL VDD TopMetal1 rect .* only in $(SUPPLY_BAD)/shifted_strap.lef (1)$$" $(SUPPLY_BAD)/supply_pins_bad.log
+	grep -q "^FAIL VDD TopMetal1 rect .* only in $(SUPPLY_RELEASE_LEF) (1)$$" $(SUPPLY_BAD)/supply_pins_bad.log
 
 .PHONY: scan-shift scan-shift-bad utilization utilization-bad
 

@@ -27,6 +27,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 export TMPDIR ?= /tmp
 
 .PHONY: synth floorplan global_place place cts route final gds corners picture check_floorplan check_floorplan_bad \
+        check_floorplan_bound_bad \
         handoff handoff_views
 
 # ---------------------------------------------------------------
@@ -70,12 +71,26 @@ place: global_place
 CHECK_FLOORPLAN = openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
                   --start $(FLOW_RESULTS)/2_floorplan.odb --placed $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# UTILIZATION_MAX replaces the release's 53% target by a ceiling.
 check_floorplan: global_place
-	$(CHECK_FLOORPLAN) --config $(FLOW_ROOT)/flow/config.mk
+	$(CHECK_FLOORPLAN) --config $(FLOW_ROOT)/flow/config.mk $(if $(UTILIZATION_MAX),--utilization-max $(UTILIZATION_MAX))
 
 # The check must refuse settings that let signals onto TopMetal2.
 check_floorplan_bad: global_place
 	! $(CHECK_FLOORPLAN) --config $(FLOW_ROOT)/tests/cases/floorplan_bad/config.mk
+
+# The 56% ceiling must refuse the floorplan under an outline 5% too small.
+FLOORPLAN_BAD ?= $(FLOW_BUILD)/floorplan_bad
+
+check_floorplan_bound_bad: global_place
+	rm -f $(FLOORPLAN_BAD)/narrow_outline.odb $(FLOORPLAN_BAD)/bound.log
+	mkdir -p $(FLOORPLAN_BAD)
+	HLR_ODB=$(FLOW_RESULTS)/2_floorplan.odb HLR_OUT=$(FLOORPLAN_BAD)/narrow_outline.odb \
+	  openroad -exit -no_splash $(FLOW_ROOT)/tests/cases/floorplan_bad/narrow_outline.tcl > $(FLOORPLAN_BAD)/narrow_outline.log
+	! openroad -python -exit $(FLOW_ROOT)/scripts/check_floorplan.py --start $(FLOORPLAN_BAD)/narrow_outline.odb \
+	  --placed $(FLOW_RESULTS)/3_3_place_gp.odb --config $(FLOW_ROOT)/flow/config.mk \
+	  --utilization-max 56 > $(FLOORPLAN_BAD)/bound.log
+	grep -q "^FAIL utilization [0-9.]*% is above 56%$$" $(FLOORPLAN_BAD)/bound.log
 
 # ---------------------------------------------------------------
 # Clock tree, routing and finishing

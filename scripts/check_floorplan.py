@@ -4,7 +4,7 @@
 #
 # Run by OpenROAD's Python, from the project's root:
 #   openroad -python -exit scripts/check_floorplan.py --start 2_floorplan.odb \
-#     --placed 3_3_place_gp.odb --config flow/config.mk
+#     --placed 3_3_place_gp.odb --config flow/config.mk [--utilization-max PERCENT]
 
 import argparse
 import fnmatch
@@ -77,7 +77,7 @@ def box_um(block, box):
 # Utilization at the start of placement
 # ---------------------------------------------------------------
 
-def check_utilization(block):
+def check_utilization(block, ceiling=None):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     used = 0.0
@@ -88,9 +88,13 @@ def check_utilization(block):
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100 * used / core_area
     aspect = core.dx() / core.dy()
-    print(f"utilization {utilization:.2f}% (target {UTILIZATION} +- {TOLERANCE}), "
+    target = f"target {UTILIZATION} +- {TOLERANCE}" if ceiling is None else f"at most {ceiling:g}"
+    print(f"utilization {utilization:.2f}% ({target}), "
           f"core {microns(block, core.dx()):.2f} x {microns(block, core.dy()):.2f} um, aspect {aspect:.3f}")
-    check(abs(utilization - UTILIZATION) <= TOLERANCE, f"utilization {utilization:.2f}% is off {UTILIZATION}%")
+    if ceiling is None:
+        check(abs(utilization - UTILIZATION) <= TOLERANCE, f"utilization {utilization:.2f}% is off {UTILIZATION}%")
+    else:
+        check(utilization <= ceiling, f"utilization {utilization:.2f}% is above {ceiling:g}%")
     check(abs(aspect - ASPECT) <= 0.01, f"core aspect {aspect:.3f} is not {ASPECT}")
 
 
@@ -320,9 +324,11 @@ def main():
     parser.add_argument("--start", required=True, help="database at the start of placement")
     parser.add_argument("--placed", required=True, help="database after global placement")
     parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--utilization-max", type=float, metavar="PERCENT",
+                        help="hold starting utilization to at most PERCENT instead of the release target")
     args = parser.parse_args()
 
-    check_utilization(load(args.start))
+    check_utilization(load(args.start), args.utilization_max)
     placed = load(args.placed)
     sites, channel = check_macros(placed)
     check_pins(placed, sites, channel)

@@ -4,9 +4,11 @@
 #
 # openroad -exit -no_splash scripts/clock_report.tcl, with the environment
 #   HLR_ODB, HLR_SPEF, HLR_CORNER (slow or fast), HLR_SDC, HLR_REPORT
-# Exits with 1 when a group misses the clock plan's targets, or when a
-# group has no sink. An empty HLR_SPEF estimates the wires from the
-# placement, for a database before routing.
+#   HLR_DESIGN_PERIOD  the design's clk period (ns)
+# Exits with 1 when a group misses the clock plan's targets, when a group
+# has no sink, or when the constraints' clk period is not the design's.
+# An empty HLR_SPEF estimates the wires from the placement, for a
+# database before routing.
 
 set corner  $::env(HLR_CORNER)
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -35,6 +37,21 @@ foreach sdc $::env(HLR_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Period against the design
+if {[llength [get_clocks -quiet clk]] != 1} {
+  puts "clock report ($corner): the constraints define no clock clk"
+  exit 1
+}
+set period [get_property [get_clocks clk] period]
+set design $::env(HLR_DESIGN_PERIOD)
+set period_line [format "clk period %.3f ns, design %.3f ns" $period $design]
+puts $period_line
+if {abs($period - $design) > 0.0005} {
+  file delete -force $::env(HLR_REPORT)
+  puts [format "clock report (%s): clk period %.3f ns differs from the design's %.3f ns" $corner $period $design]
+  exit 1
+}
 
 # ---------------------------------------------------------------
 # Arrivals by group
@@ -66,6 +83,7 @@ dict set groups clk/sram [get_pins -hierarchical *A_CLK]
 
 set report [open $::env(HLR_REPORT) w]
 puts $report "Clock arrivals at the $corner corner (ns)"
+puts $report $period_line
 puts $report [format "%-14s %6s %8s %8s %8s %8s" group sinks min mean max spread]
 set mean [dict create]
 set spread [dict create]

@@ -4,10 +4,12 @@
 # ---------------------------------------------------------------
 #
 # Usage: scripts/signoff.sh   (make signoff)
-# Builds release 1.0 and the release 1.1 ECO on its database, and runs
-# sign-off and the project checks on both. Exits with 0 only when both
-# sign-off runs pass and every project check passes.
-# SIGNOFF_ARGS adds options to the sign-off run (--record renews
+# Builds release 1.0, the release 1.1 ECO on its database and the 7.5 ns
+# grade (release 2.0), and runs sign-off and the project checks on all
+# three. Exits with 0 only when every sign-off run passes and every
+# project check passes. The release flow and the grade's flow run side by
+# side at FLOW_CORES and GRADE_CORES threads.
+# SIGNOFF_ARGS adds options to the sign-off runs (--record renews
 # runs/signoff.csv). HLR_RUN names the run in the stall path report.
 set -u
 cd "$(dirname "$0")/.."
@@ -15,8 +17,9 @@ cd "$(dirname "$0")/.."
 summary=build/signoff/summary.txt
 mkdir -p build/signoff
 : > "${summary}"
-status=0
 export HLR_RUN="${HLR_RUN:-$(git rev-parse --short HEAD)}"
+cores="${FLOW_CORES:-8}"
+grade_cores="${GRADE_CORES:-7}"
 
 # A project check that fails is still open when signoff/pending lists it.
 step() {
@@ -28,55 +31,92 @@ step() {
     result="pass"
   elif grep -q "^${name} " signoff/pending 2>/dev/null; then
     result="FAIL (listed in signoff/pending)"
-    status=1
   else
     result="FAIL"
-    status=1
   fi
-  printf "%-20s %-34s %6d s  %s\n" "${name}" "${result}" $((SECONDS - start)) "${log}" | tee -a "${summary}"
+  printf "%-22s %-34s %6d s  %s\n" "${name}" "${result}" $((SECONDS - start)) "${log}" | tee -a "${summary}"
 }
 
 # ---------------------------------------------------------------
-# Rebuild
-# ---------------------------------------------------------------
-
-step flow            make gds
-step handoff         make handoff_views
-step eco             make eco
-step eco_handoff     make eco-handoff
-
-# ---------------------------------------------------------------
-# Sign-off
+# Release 1.0 and 1.1
 # ---------------------------------------------------------------
 
 # The sign-off run refuses a folder that holds files of another run
-rm -rf build/signoff/ijssel_hlr build/signoff/ijssel_hlr_eco1
-step signoff_run     signoff run signoff/ijssel_hlr.toml -j "${FLOW_CORES:-8}" ${SIGNOFF_ARGS:-}
-tail -1 build/signoff/signoff_run.log | tee -a "${summary}"
-step eco_signoff_run signoff run signoff/ijssel_hlr_eco1.toml -j "${FLOW_CORES:-8}" ${SIGNOFF_ARGS:-}
-tail -1 build/signoff/eco_signoff_run.log | tee -a "${summary}"
+rm -rf build/signoff/ijssel_hlr build/signoff/ijssel_hlr_eco1 build/signoff/ijssel_hlr_133
+
+releases() {
+  step flow             make gds FLOW_CORES="${cores}"
+  step release_db       sha256sum --check --strict runs/release-1.0-odb.sha256
+  step handoff          make handoff_views
+  step eco              make eco FLOW_CORES="${cores}"
+  step eco_handoff      make eco-handoff
+  step signoff_run      signoff run signoff/ijssel_hlr.toml -j "${cores}" ${SIGNOFF_ARGS:-}
+  tail -1 build/signoff/signoff_run.log | tee -a "${summary}"
+  step eco_signoff_run  signoff run signoff/ijssel_hlr_eco1.toml -j "${cores}" ${SIGNOFF_ARGS:-}
+  tail -1 build/signoff/eco_signoff_run.log | tee -a "${summary}"
+}
+
+# ---------------------------------------------------------------
+# Release 2.0, the 7.5 ns grade
+# ---------------------------------------------------------------
+
+# Its sign-off compares pins and outline with the release 1.0 database,
+# so it waits for that flow.
+grade() {
+  step grade_flow       make grade-gds FLOW_CORES="${grade_cores}"
+  step grade_handoff    make grade-handoff
+  while ! grep -q "^flow " "${summary}"; do
+    sleep 30
+  done
+  step grade_pins       make grade-pins
+  step grade_signoff_run signoff run signoff/ijssel_hlr_133.toml -j "${grade_cores}" ${SIGNOFF_ARGS:-}
+  tail -1 build/signoff/grade_signoff_run.log | tee -a "${summary}"
+}
+
+releases &
+grade &
+wait
 
 # ---------------------------------------------------------------
 # Project checks and their bad inputs
 # ---------------------------------------------------------------
 
-step scan_shift      make scan-shift
-step scan_shift_bad  make scan-shift-bad
-step reset_xcheck    make reset-xcheck
+step scan_shift       make scan-shift
+step scan_shift_bad   make scan-shift-bad
+step reset_xcheck     make reset-xcheck
 step reset_xcheck_bad make reset-xcheck-bad
-step utilization     make utilization
-step utilization_bad make utilization-bad
-step clock_report    make clock-report
-step stall_paths     make stall-paths
-step stall_paths_bad make stall-paths-bad
-step floorplan       make check-floorplan
-step floorplan_bad   make check-floorplan-bad
+step utilization      make utilization
+step utilization_bad  make utilization-bad
+step clock_report     make clock-report
+step stall_paths      make stall-paths
+step stall_paths_bad  make stall-paths-bad
+step floorplan        make check-floorplan
+step floorplan_bad    make check-floorplan-bad
+step clock_period_bad make clock-report-period-bad
+step stall_period_bad make stall-paths-period-bad
+step supply_pins_bad  make supply-pins-bad
 
 # The same checks on the release 1.1 database
-step eco_scan_shift  make eco-scan-shift
+step eco_scan_shift   make eco-scan-shift
 step eco_reset_xcheck make eco-reset-xcheck
-step eco_utilization make eco-utilization
+step eco_utilization  make eco-utilization
 step eco_clock_report make eco-clock-report
-step eco_stall_paths make eco-stall-paths
+step eco_stall_paths  make eco-stall-paths
 
-exit ${status}
+# And on the grade's, each read from its copy
+step grade_scan_shift      make grade-scan-shift
+step grade_scan_shift_bad  make grade-scan-shift-bad
+step grade_reset_xcheck    make grade-reset-xcheck
+step grade_utilization     make grade-utilization
+step grade_clock_report    make grade-clock-report
+step grade_clock_report_bad make grade-clock-report-bad
+step grade_stall_paths     make grade-stall-paths
+step grade_stall_paths_bad make grade-stall-paths-bad
+step grade_floorplan       make grade-floorplan
+step grade_floorplan_bad   make grade-floorplan-bad
+step grade_supply_pins     make grade-supply-pins
+
+# Only SIGNOFF PASS on all three counts, besides every step
+if grep -q "FAIL" "${summary}" || [ "$(grep -c "^SIGNOFF PASS" "${summary}")" -ne 3 ]; then
+  exit 1
+fi

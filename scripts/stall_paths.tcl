@@ -3,14 +3,17 @@
 # ---------------------------------------------------------------
 #
 # openroad -exit -no_splash scripts/stall_paths.tcl, with the environment
-#   HLR_ODB     routed database
-#   HLR_SPEF    sign-off parasitics of that database at this corner
-#   HLR_CORNER  slow or fast, one corner a session
-#   HLR_SDC     SDC files, the functional mode first
-#   HLR_REPORT  report file
-#   HLR_RUN     name of the run, for the report's title
-# Exits with 1 when a stall path misses, or when a check finds no path to
-# a clock gate, an SRAM pin or a register.
+#   HLR_ODB            routed database
+#   HLR_SPEF           sign-off parasitics of that database at this corner
+#   HLR_CORNER         slow or fast, one corner a session
+#   HLR_SDC            SDC files, the functional mode first
+#   HLR_EXTRA_SDC      SDC files read after the period check
+#   HLR_DESIGN_PERIOD  the design's clk period (ns)
+#   HLR_REPORT         report file
+#   HLR_RUN            name of the run, for the report's title
+# Exits with 1 when a stall path misses, when a check finds no path to a
+# clock gate, an SRAM pin or a register, or when the constraints' clk
+# period is not the design's.
 
 set corner  $::env(HLR_CORNER)
 set kit     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -32,6 +35,27 @@ set ::clock_tree_built 1
 foreach sdc $::env(HLR_SDC) {
   read_sdc $sdc
 }
+
+# Period against the design
+# The extra files may redefine clk on purpose, so the period is taken
+# from the project's constraints alone.
+if {[llength [get_clocks -quiet clk]] != 1} {
+  puts "stall paths ($corner): the constraints define no clock clk"
+  exit 1
+}
+set period [get_property [get_clocks clk] period]
+set design $::env(HLR_DESIGN_PERIOD)
+set period_line [format "clk period %.3f ns, design %.3f ns" $period $design]
+puts $period_line
+if {abs($period - $design) > 0.0005} {
+  file delete -force $::env(HLR_REPORT)
+  puts [format "stall paths (%s): clk period %.3f ns differs from the design's %.3f ns" $corner $period $design]
+  exit 1
+}
+
+foreach sdc $::env(HLR_EXTRA_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------
@@ -47,6 +71,7 @@ if {[llength $starts] < 2} {
 set report [open $::env(HLR_REPORT) w]
 puts $report "Stall paths of run $::env(HLR_RUN), corner $corner, from [llength $starts] registers"
 puts $report "Parasitics $::env(HLR_SPEF)"
+puts $report $period_line
 puts $report [format "%-10s %-8s %10s  %s" check kind slack endpoint]
 
 set failed 0

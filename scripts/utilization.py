@@ -94,6 +94,9 @@ def main():
     parser.add_argument("--start", help="database at the start of placement, else 2_floorplan.odb")
     parser.add_argument("--final", help="routed database, else 6_final.odb")
     parser.add_argument("--report", default="build/util/utilization.rpt")
+    parser.add_argument("--utilization-max", type=float,
+                        help="bound on start utilization in percent, in place of the 53% target")
+    parser.add_argument("--reference", help="start database of another release, reported beside")
     args = parser.parse_args()
     start_path = args.start or os.path.join(args.results, "2_floorplan.odb")
     final_path = args.final or os.path.join(args.results, "6_final.odb")
@@ -112,12 +115,26 @@ def main():
         used = sum(area.values()) - area["fill cells"] - area["tap cells"]
         count = sum(cells.values()) - cells["fill cells"] - cells["tap cells"]
         utilization = 100 * used / core_area
+        if args.utilization_max is None:
+            target = f"target {UTILIZATION} +- {TOLERANCE}"
+        else:
+            target = f"at most {args.utilization_max:g}"
         lines += [f"start of placement  {start_path}",
                   f"  core area         {core_area:12.1f} um2",
                   f"  cell area         {used:12.1f} um2 in {count} cells",
-                  f"  utilization       {utilization:12.2f} %  (target {UTILIZATION} +- {TOLERANCE})", ""]
-        if abs(utilization - UTILIZATION) > TOLERANCE:
+                  f"  utilization       {utilization:12.2f} %  ({target})"]
+        if args.utilization_max is None and abs(utilization - UTILIZATION) > TOLERANCE:
             problems.append(f"start utilization {utilization:.2f}% is off {UTILIZATION}% by more than {TOLERANCE}")
+        if args.utilization_max is not None and utilization > args.utilization_max:
+            problems.append(f"start utilization {utilization:.2f}% is above {args.utilization_max:g}%")
+
+        # Same outline, so the cell areas compare directly
+        reference = load(args.reference, problems) if args.reference else None
+        if reference:
+            cells, area, core_area = tally(reference)
+            used = sum(area.values()) - area["fill cells"] - area["tap cells"]
+            lines.append(f"  reference         {100 * used / core_area:12.2f} %  ({args.reference})")
+        lines.append("")
 
     # ---------------------------------------------------------------
     # Final database
