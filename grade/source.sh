@@ -24,16 +24,11 @@ while read -r name; do
   patch -p1 --quiet --forward --no-backup-if-mismatch -d "${staging}" < "grade/${name}"
 done < grade/series
 
-# Replace the copy only when its content changed, so that later stages
+# Only files whose content changed are written, so that later stages
 # see the dates of real changes.
-if [ -d "${folder}" ] && diff -r -q -x build "${staging}" "${folder}" > /dev/null; then
-  rm -rf "${staging}"
-  echo "source.sh: ${folder} is up to date"
-else
-  rm -rf "${folder}"
-  mv "${staging}" "${folder}"
-  echo "source.sh: ${folder} written"
-fi
+mkdir -p "${folder}"
+rsync -rc --delete --exclude /build --out-format="source.sh: %n" "${staging}/" "${folder}/"
+rm -rf "${staging}"
 ln -sfn .. "${folder}/build"
 
 python3 - "${folder}" <<'PYTHON'
