@@ -523,3 +523,158 @@ with data 0x4 and WSTRB 0xF with data 0 (bit kept), WSTRB 0x1 with data 0x4
 single ``register_write`` per access, ``GEOM_ERR`` and ``PASS_DONE`` cleared
 together, no pulse from a pass that does not run, and both flip-flops
 cleared by a core reset with no pulse after it.
+
+7. The 7.5 ns grade (release 2.0)
+=================================
+
+7.1 Plan
+--------
+
+Release 2.0 runs ``clk`` at 7.5 ns and ``axi_clk`` at 15.0 ns with release
+1.1's function, in release 1.0's outline and pins. The plan for it was
+reviewed against the requirements, the released scripts and run records and
+the kit's Liberty, by a reader who had no part in it. The reader recomputed
+the ``pix_out_ready`` port path (3.05 ns available, about 3.55 ns used in
+release 1.0), the stall (about +1.7 ns), the 512x32 read capture and the
+power and drop, and found them right. The faults below were found and the
+plan was corrected.
+
+.. list-table:: Findings of the review of the grade's plan
+   :header-rows: 1
+   :widths: 6 38 10 46
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution and test
+   * - G1
+     - The bisection step's decision fan-out (5.34 ns of logic and 2.1 ns
+       of buffering at 8.333 ns) misses 7.5 ns by about 0.73 ns, which
+       placement, sizing and skew cannot recover across six chained steps.
+     - High
+     - Each step registers its decision with both outcomes, in kept copies
+       of at most 8 loads (Specification, section 13.4). Judged at the
+       grade's global placement before other work (run record
+       ``runs/grade-1.rst``): unpatched, the placement missed by 0.177 ns,
+       with step 0 at -0.138 ns and the later steps at +0.012 ns. The patch
+       took the later steps to +0.207 ns. Step 0 and the last step's select
+       ahead of the inverse transform still missed, and two further patches
+       from the path reports (both outcomes through the transform, and
+       step 0's tests by carry-save) cleared them. Sign-off slack at the
+       slow corner is in the run record ``runs/grade-2.rst``.
+   * - G2
+     - The release scripts read the period from the main checkout's
+       constraints, so a grade built like the ECO would be repaired at
+       8.333 ns after the tree and its stall report would read about
+       +2.56 ns where the truth is about +1.73 ns.
+     - High
+     - The grade's synthesis, flow, views and project checks all run in the
+       copy (``make grade-*``), whose constraints the period patch sets.
+       The stall path and clock reports print the period they read and fail
+       when it is not the design's. Bad inputs: ``make
+       stall-paths-period-bad`` and ``clock-report-period-bad`` (a design
+       period of 6.0 ns), and ``make grade-stall-paths-bad`` and
+       ``grade-clock-report-bad``, which time the grade's database with
+       release 1.0's constraints.
+   * - G3
+     - The floorplan check holds starting utilization to 53% within 0.5
+       points, 1.4% of cell area in the fixed outline, which the grade's
+       logic exceeds.
+     - Medium
+     - ``scripts/check_floorplan.py`` and ``scripts/utilization.py`` take
+       a ceiling (``--utilization-max 56``) for the grade and report the
+       release 1.0 figure beside it. Bad input: ``make grade-floorplan-bad``
+       (``check_floorplan_bound_bad``, an outline 5% smaller, 58.93%).
+   * - G4
+     - Pin regions alone let the IO placer choose other slots for another
+       netlist, so the grade's pin order would change.
+     - Medium
+     - ``grade/pins.tcl`` places every signal pin from the list that
+       ``grade/release_pins.py`` writes from the release 1.0 database, and
+       fixes it before placement. ``make grade-pins`` compares the committed
+       list with the rebuilt release database, and sign-off's ``[frozen]``
+       table checks ports, pins, pin order and outline against it.
+   * - G5
+     - The TopMetal1 straps are the block's supply pins, which a changed
+       grid moves unseen by a check of signal pins.
+     - Medium
+     - Sign-off's ``[frozen]`` pins check was tried on a release 1.0
+       database with one VDD strap moved by 34.2 um and passed, so it
+       compares signal pins only. ``scripts/supply_pins.py`` compares the
+       VDD and VSS shapes of the grade's LEF abstract with release 1.0's
+       (``make grade-supply-pins``). Bad input: ``make supply-pins-bad``,
+       one strap moved by 0.5 um.
+
+Two risks were named without a failing case. The mutant bars are met by one
+mutant each, and the locked bench cannot answer a new survivor that a timing
+patch brings. On the grade's RTL 28 of 30 mutants and 15 of 20 in control
+were caught, and the survivors are those of release 1.1 (``runs/mutants-2.rst``)
+less one that the step 0 patch removed. The core reset's recovery fan-out
+was read again at 7.5 ns: +2.34 ns at global placement, and at sign-off in
+``runs/grade-2.rst``.
+
+7.2 Review of the timing patches
+--------------------------------
+
+Each RTL patch of the grade was reviewed by a reader who had no part in it,
+from the patch, the Specification and the Interface. The first review
+covered the bisection, output buffer and inverse transform patches, the
+second the step 0 test and knee patches, for which the reader also read the
+two patched files. The readers worked the cases by hand and with their own
+short simulations: step 0 with full scale feasible, negative Co' (-1, -3,
+-65536), each outcome select against the old next state, the last step
+through the transform and its saturation, the output buffer with ready
+toggling every cycle and a push and pop in one cycle at 0 to 3 entries
+(2,000 random runs against the old buffer), stalls at each step, each reset
+in mid-traffic, the clock gate groups (at most 56 flip-flops) and the load
+of every decision copy. For step 0's tests, 200 million random vectors and a
+grid of extremes, and a SAT proof, gave the old sums. For the knee, every
+write and reset of the state and knee registers was traced.
+
+No fault was found. The findings below concern the documents and a load
+count.
+
+.. list-table:: Findings of the review of the timing patches
+   :header-rows: 1
+   :widths: 6 38 10 46
+
+   * - No.
+     - Finding
+     - Severity
+     - Resolution
+   * - P1
+     - A decision drives 16 copies at step 0, 11 at steps 1 to 3 and 9 at
+       the top step, so it still needs one buffer. The text said the
+       decision drives only the copies.
+     - Low
+     - Section 13.4 now says the decision drives the copies through one
+       buffer.
+   * - P2
+     - The sign of Co' and Cg' registered at step 0 reaches about 20 loads.
+     - Low
+     - Left to the flow's buffering, which the electrical check covers.
+   * - P3
+     - The encoder paragraph cited section 4.8 for the inverse transform,
+       which section 4.2 defines.
+     - Low
+     - Corrected.
+   * - P4
+     - The step 0 paragraph said every test has four operands and a low
+       bit. The G tests have three operands and the B tests no low bit.
+     - Low
+     - Reworded to "up to four operands" and "the low bit where the channel
+       has one".
+   * - P5
+     - The knee paragraph said the knee and state registers held the same
+       state when the divider reads them. They were always equal, being
+       loaded at the same edge from the same value and reset together.
+     - Low
+     - Reworded in section 13.1 and in the comment.
+
+A note found while the patches were written: the Specification, section
+13.4, says that the per-pixel knee, gain and chroma factor are duplicated
+into enough copies that no net has more than 8 loads. In the RTL they are
+single registers, and the flow's repair builds their buffer trees, which
+sign-off's electrical check holds to 8 loads. The sentence is wrong about
+the registers. It is left as it stands in the released text, whose builds
+it does not change.

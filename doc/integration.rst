@@ -488,3 +488,33 @@ What the hand-off does not check is listed below.
 * The GDS holds no metal fill, and the SPEF none.
 * The Liberty models carry no derate and are made with a 0.1 ns input
   transition.
+
+12. The 7.5 ns grade (release 2.0)
+==================================
+
+12.1 What the chip sees
+-----------------------
+
+Release 2.0 is a faster grade of the same block and a drop-in for release
+1.0. It runs ``clk`` at 7.5 ns (133.3 MHz) and ``axi_clk`` at 15.0 ns, still
+divided by two outside the block with aligned rising edges, and has release
+1.1's function. The top module, ports, outline, signal pin shapes, edges and
+order and the TopMetal1 supply straps are those of release 1.0, so the
+grade takes release 1.0's place in the chip's floorplan without change.
+The port budgets keep their values in ns (section 7), counted from the mean
+clock arrival as before, and the uncertainties and derates are unchanged.
+The constraints give ``axi_clk`` exactly twice the core period.
+
+What differs for the chip is timing: the views, the insertion delays and the
+slacks below, and the power, which rises with the clock.
+
+12.2 Views
+----------
+
+``make grade-handoff`` writes the grade's views into ``build/g133/handoff``
+from the grade's build (``make grade-gds``), in the same set and form as
+section 2. The grade is built in ``build/g133/src``, a copy of the
+repository with the release 1.1 patch and the patches of ``grade/series``
+applied, and every view and check of it is made in that copy with its own
+constraints.
+
