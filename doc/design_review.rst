@@ -561,7 +561,7 @@ plan was corrected.
        ahead of the inverse transform still missed, and two further patches
        from the path reports (both outcomes through the transform, and
        step 0's tests by carry-save) cleared them. Sign-off slack at the
-       slow corner is in the run record ``runs/grade-2.rst``.
+       slow corner is +0.235 ns (g133-1, ``runs/grade-2.rst``).
    * - G2
      - The release scripts read the period from the main checkout's
        constraints, so a grade built like the ECO would be repaired at
@@ -610,8 +610,9 @@ mutant each, and the locked bench cannot answer a new survivor that a timing
 patch brings. On the grade's RTL 28 of 30 mutants and 15 of 20 in control
 were caught, and the survivors are those of release 1.1 (``runs/mutants-2.rst``)
 less one that the step 0 patch removed. The core reset's recovery fan-out
-was read again at 7.5 ns: +2.34 ns at global placement, and at sign-off in
-``runs/grade-2.rst``.
+was read again at 7.5 ns: +2.34 ns at global placement and +2.989 ns of
+recovery at the slow corner in sign-off (g133-1), from ``u_core_reset`` to a
+bisection register.
 
 7.2 Review of the timing patches
 --------------------------------

@@ -518,3 +518,42 @@ repository with the release 1.1 patch and the patches of ``grade/series``
 applied, and every view and check of it is made in that copy with its own
 constraints.
 
+
+12.3 Clocks and slack
+---------------------
+
+The grade's clock trees follow section 5 with the arrivals listed below,
+from the clock report on the flow's extraction of the grade's release run.
+The ``clk`` registers spread over 0.403 ns at the slow corner, more than
+the 0.3 ns that the clock plan sets, and two SRAM clock pins come 0.639 and
+0.615 ns ahead of the register mean, against 0.3 to 0.6 ns. Sign-off's own
+clock and slack checks pass on the same build. The miss is open in
+``signoff/pending``.
+
+.. table:: Clock insertion delay of the grade in ns (g133-route-5)
+
+   ================== ======= ======================== ========================
+   Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
+   ================== ======= ======================== ========================
+   clk registers      5351    2.376 / 2.475 / 2.779    1.016 / 1.061 / 1.191
+   clk SRAM pins      7       1.836 / 1.897 / 1.951    0.780 / 0.811 / 0.828
+   clk gates          87      1.320 / 1.768 / 2.100    0.564 / 0.756 / 0.894
+   axi_clk registers  102     2.454 / 2.457 / 2.461    1.085 / 1.088 / 1.092
+   ================== ======= ======================== ========================
+
+The worst slacks of the grade's sign-off are listed below.
+
+.. table:: Worst slack of the grade (g133-1, g133-route-5)
+
+   ================================ ========== ==========
+   Check                            Slow, max  Fast, min
+                                    RC         RC
+   ================================ ========== ==========
+   Setup, functional                +0.235 ns  +1.927 ns
+   Hold, functional                 +0.133 ns  +0.011 ns
+   Hold, scan shift                 +0.133 ns  +0.011 ns
+   ================================ ========== ==========
+
+The hold slack at the fast corner is 0.033 ns below release 1.0's. The
+power on the workload run is 94.8 mW, above the plan's estimate of about
+87 mW, and the static drop is 0.33% of the supply.

@@ -52,7 +52,32 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-11   bc872c5   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.058
    signoff-8  bc872c5   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    eco1-7     bc872c5   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   route-12   2ca8f61   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.050
+   signoff-9  2ca8f61   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
+
+The runs of release 2.0, the 7.5 ns grade, are listed below in the same
+form, timed at 7.5 ns. The grade's place and route runs before rebuild-7
+were made in the work tree with the grade patches named in their record
+(``grade-1.rst``), on the commit given.
+
+.. table:: Runs of the 7.5 ns grade
+
+   ============= ========= ============ ========== ========= ========= ========== ========= ============
+   Run           Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns) Overflow   DRC       Area (mm2)
+   ============= ========= ============ ========== ========= ========= ========== ========= ============
+   g133-place-1  89c17a6   global place -0.177     -5.79     n/a       n/a        n/a       1.052
+   g133-route-1  89c17a6   global route -0.62 (1)  -71.65(1) not read  0          n/a       1.052
+   g133-place-2  89c17a6   global place -0.286     -5.66     n/a       n/a        n/a       1.066
+   g133-place-3  89c17a6   global place -0.160     -3.68     n/a       n/a        n/a       not read
+   g133-route-2  89c17a6   global route stopped    stopped   not read  n/a        n/a       not read
+   g133-place-4  1e9b2cd   global place -0.273     -3.37     n/a       n/a        n/a       1.077
+   g133-place-5  1e9b2cd   global place +0.059     0.000     n/a       n/a        n/a       1.077
+   g133-route-3  1e9b2cd   global route -0.32 (1)  -10.27(1) not read  0          n/a       1.077
+   g133-route-4  1e9b2cd   global route -0.694     -19.6     not read  n/a        n/a       1.077
+   g133-route-5  2ca8f61   finish (GDS) +0.235 (8) 0.000 (8) +0.011(8) 0          0 (2)     1.077
+   g133-1        2ca8f61   sign-off     +0.235 (4) 0.000 (4) +0.011    0          0 (6)     1.235 (7)
+   ============= ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
 
@@ -116,3 +141,10 @@ eco1-7, equal to those of signoff-7 and eco1-6, and
 ``eco1-7-stall-paths.txt`` an excerpt of the ECO database's stall path
 report.
 
+route-12, signoff-9, eco1-8, g133-route-5 and g133-1 come from rebuild-7,
+``make signoff`` on a clean checkout of 2ca8f61, which built release 1.0
+again to the database recorded in ``release-1.0-odb.sha256``, the release
+1.1 ECO on it and the grade. ``grade-1.rst`` records the grade's placements
+and trial routes and ``grade-2.rst`` its release runs, rebuild-5 to
+rebuild-7, and sign-off, with ``grade-2.png`` the picture of g133-route-5
+and ``grade-2-stall-paths.txt`` an excerpt of its stall path report.

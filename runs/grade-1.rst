@@ -2,9 +2,9 @@
 .. grade-1.rst  7.5 ns grade, first placements and routes
 .. ---------------------------------------------------------------
 
-=====================================================
-Runs g133-place-1 to g133-place-4 and g133-route-1, 2
-=====================================================
+=========================================================
+Runs g133-place-1 to g133-place-5 and g133-route-1 to 4
+=========================================================
 
 1. Runs
 =======
@@ -28,7 +28,13 @@ negative slack and give the worst of them.
    g133-place-3   bisect, output_buffer, inverse              global place -0.160    -3.68
    g133-route-2   bisect, output_buffer, inverse              global route stopped   stopped
    g133-place-4   as place-3, and entry_test                  global place -0.273    -3.37
+   g133-place-5   as place-4, and knee_state, rebuffer        global place +0.059    0.000
+   g133-route-3   as place-5                                  global route -0.32     -10.27
+   g133-route-4   as place-5, no buffer moves at global route global route -0.694 (1) -19.6 (1)
    ============== =========================================== =========== ========== =========
+
+Note (1): the repair's own last line at global route; the run was stopped
+there.
 
 2. The bisection at global placement
 ====================================
@@ -122,10 +128,41 @@ the g133-route-2 database the removal took out 175 cells and left the clock
 tree's 1,482 buffers in place. Release 1.0's database holds 69 rebuffer
 cells, 13 of them in strings, and its scripts are unchanged.
 
-4. Not run
+4. Global route of the patched design
+=====================================
+
+In g133-place-5 every path met at global placement (+0.059 ns), and after
+the tree the repair found no setup violation. No rebuffer strings were left
+to remove (``FLW-0141 round 1: 0 rebuffer cells in strings``). At global
+route the repair ended at -0.168 ns on the upsampler and left 81 rebuffer
+cells in strings. The flow's report after it read -0.32 ns, on the path
+from the bisection's Y' register through the inverse transform into P17.
+
+The removal of strings after the repair at global route stopped OpenROAD:
+
+.. code-block:: text
+
+   2# grt::GlobalRouter::removeNet(odb::dbNet*)
+   ...
+   6# rsz::Resizer::removeBuffers(...)
+   Command terminated by signal 11
+
+A scratch session on the same database that removed 40 ordinary buffers
+after ``global_route`` stopped the same way, with and without
+``global_route -start_incremental`` around the removal, so the removal runs
+only before global routing. g133-route-4 tried the other way, a repair at
+global route without buffer moves (``SETUP_MOVE_SEQUENCE`` without
+``buffer``), and ended at -0.694 ns against -0.168 ns with them. The grade
+keeps the buffer moves at global route and removes strings only after the
+tree. The detailed route of this setting is the grade's release run
+(``runs/grade-2.rst``).
+
+5. Not run
 ==========
 
 g133-route-1 was stopped after global route and g133-route-2 in the repair
-at global route, so neither has a detailed route, an extraction or a
-sign-off run. g133-place-4 went on as g133-route-3 only to the tree, for
-comparison, and was superseded by the run with all patches (grade-2).
+at global route. g133-place-4 went on to global route without the knee and
+rebuffer patches, where a 17-cell rebuffer string stood on the divider's
+worst path (-0.49 ns), and was stopped. g133-route-3 was stopped in
+detailed routing once the release run began, and g133-route-4 at global
+route. None of these runs has an extraction or a sign-off run.

@@ -29,6 +29,17 @@ database and is signed off with its own configuration (section Release 1.1
 below). Only a `SIGNOFF PASS` from the `signoff` command counts as signed
 off.
 
+Release 2.0, the 7.5 ns grade (section Release 2.0 below), is **not yet
+signed off**. `make signoff` on a clean checkout of commit 2ca8f61
+(rebuild-7) built release 1.0 again to the database recorded before the
+grade's changes, the release 1.1 ECO on it and the grade, and gave
+`SIGNOFF PASS ijssel_hlr: 29 passed` (signoff-9), RESULT_ECO and `SIGNOFF PASS
+ijssel_hlr_133: 31 passed` (g133-1, setup +0.235 ns, hold +0.011 ns at
+7.5 ns). RESULT_CHECKS The grade's clock report misses the clock plan (register
+spread 0.403 ns at the slow corner against 0.3 ns, two SRAM clock pins 0.639
+and 0.615 ns early against at most 0.6 ns), and that miss stands in
+`signoff/pending`. RESULT_RELEASE
+
 ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
 flat timing across levels is run, and sign-off's `levels` check has nothing
 to judge.
@@ -144,6 +155,77 @@ The ECO's goals and the results of eco1-7 are listed below.
 | Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 15 of 20; 98.0% lines, 95.9% branches |
 | Routing, DRC, LVS | clean, no waiver | 0 router violations, 0 DRC violations (SRAMs as black boxes), LVS passed |
 
+## Release 2.0
+
+Release 2.0 is a faster grade of the same block: `clk` at 7.5 ns (133.3
+MHz) and `axi_clk` at 15.0 ns, still divided by two outside the block, with
+release 1.1's function. It is a drop-in for release 1.0: top module, ports,
+outline, signal pins and TopMetal1 supply straps are those of release 1.0.
+The plan is in the specification's text for the grade (sections 13.1, 13.4
+and 13.5), its review and the review of its RTL patches in
+`doc/design_review.rst`, section 7, and what changes for the chip in
+`doc/integration.rst`, section 12.
+
+The grade is built like the ECO, but its whole flow runs in a copy.
+`make grade-gds` writes `build/g133/src`, a copy of the repository with
+`eco/pass_done_w1c.patch` and then the patches listed in `grade/series`
+applied, and runs synthesis, the flow, the views (`make grade-handoff`) and
+the project checks (`make grade-*`) in that copy as the project root, so
+that every script reads the copy's constraints at 7.5 ns. The committed
+scripts keep their release 1.0 settings. The grade's patches are:
+
+| Patch | Change | Reason |
+|---|---|---|
+| `period.patch` | 7.5 and 15.0 ns in the constraints, design description and synthesis target | the grade |
+| `pins.patch` | every signal pin from `grade/release_pins.txt`, fixed before placement | drop-in pins, written from the release 1.0 database by `grade/release_pins.py` |
+| `bisect.patch` | each bisection step registers its decision with both outcomes, in copies of at most 8 loads | decision fan-out, finding G1 |
+| `output_buffer.patch` | only the head register's load follows `pix_out_ready`, in five copies | `pix_out_ready` port path (-0.50 ns on the release 1.0 layout at 7.5 ns) |
+| `inverse.patch` | both outcomes of the last step pass the inverse transform, selected ahead of P17 | worst path of the first grade placements |
+| `entry_test.patch` | step 0's limit tests as one carry-save sum | step 0, -0.16 ns at global placement |
+| `knee_state.patch` | the knee formed from the state register | knee unit, -0.27 ns at global placement |
+| `rebuffer.patch` | strings of rebuffer cells removed after the tree's repair, and the repair run again | a 45-cell string failed at global route |
+| `global_route.patch` | every net routed again ahead of the design repair after global route | the repair left a net one pin short (RSZ-0074) |
+
+Release 2.0 was built by rebuild-7, `make signoff HLR_RUN=rebuild-7
+SIGNOFF_ARGS=--record` on a clean checkout of commit 2ca8f61 (grade flow
+g133-route-5, sign-off g133-1), which gave `SIGNOFF PASS ijssel_hlr_133: 31
+passed`. The project's clock report misses the clock plan on that build
+(below), so the grade is **not signed off**: the miss stands in
+`signoff/pending`. The targets and the results are listed below.
+
+| Target | Release 2.0 | Measured | Source |
+|---|---|---|---|
+| Core clock, setup at slow corner, maximum RC | 7.5 ns | +0.235 ns worst slack, both modes | g133-1 |
+| Hold at fast corner, minimum RC | met | +0.011 ns worst slack, both modes | g133-1 |
+| AXI clock | 15.0 ns, timed with `clk` | `axi_clk` registers 0.018 ns before `clk` registers (slow), 0.027 ns after (fast) | g133-route-5, `make grade-clock-report` |
+| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | g133-1 |
+| Function | release 1.1's, bit-exact | 12 bench runs pass on RTL, gate simulation passes, 4 of 4 planted faults caught | g133-1 |
+| Throughput, latency | 1 pixel per cycle, 22 cycles constant | 1.0, 22 | g133-1 |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` ports, pins, pin order, outline: 0 changes | g133-1 |
+| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS TopMetal1 shapes, equal to release 1.0's | g133-route-5, `make grade-supply-pins` |
+| Starting utilization | at most 56% (release 1.0: 53.07%) | 54.56% | g133-route-5, `make grade-utilization` |
+| Cells, die area | at most 60,000; at most 2,040,000 um2 | 46,978 after synthesis; 2,034,719 um2 | g133-1 |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean, no waiver | 0 router violations, 0 DRC violations (SRAMs as black boxes), LVS passed | g133-1 |
+| Static IR drop | 3% per rail | 0.33% at 94.8 mW on the workload run | g133-1 |
+| Stall paths | met at both corners, no exception | 548 endpoints, worst setup +2.566 ns (slow), worst hold +0.186 ns (fast), sign-off extraction | `make grade-stall-paths` |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns | **missed**: register spread 0.403 ns (slow) and 0.174 ns (fast); SRAM pins 0.578 ns early on the mean, two of them 0.639 and 0.615 ns; `axi_clk` within 0.027 ns | `make grade-clock-report` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.0% lines, 97.0% branches; 28 of 30, 15 of 20 | g133-1 |
+
+The survivors are those of release 1.1 (`runs/mutants-2.rst`) less the step 0
+accumulator bit, which the bisection patch removed. The RTL comparison proves
+17,719 of 17,722 compare points, the other three (bit 25 of `p21_product` in
+each encoder lane) resting on 20,000 random cycles, as in release 1.1. The
+power is above the plan's estimate of about 87 mW. The records are
+`runs/grade-1.rst` (the placements that judged each patch) and
+`runs/grade-2.rst` (the release runs).
+
+![Routed layout of the grade, run g133-route-5](runs/grade-2.png)
+
+`signoff/ijssel_hlr_133.toml` signs it off with the locked
+`signoff/ijssel_hlr_133.limits.toml`, the release 1.0 database as the
+`[frozen]` start for ports, pins, pin order and outline, and the four planted
+faults of release 1.1 (`tests/cases/g133_faults/`).
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
@@ -154,7 +236,14 @@ runs the four-state reset check (`scripts/reset_xcheck.sh`) and shows it
 failing on its bad input, takes the flow through global placement, runs
 `signoff run --early` on the placed database, and holds the placed design to
 the floorplan and scan targets (`scripts/check_floorplan.py`, also shown
-failing on its bad input). It takes about 10 minutes on 8 cores.
+failing on its bad input). For the 7.5 ns grade it runs the same sign-off
+groups on `signoff/ijssel_hlr_133.toml`, the grade's flow through global
+placement in its copy (beside the release's steps), `signoff run --early` on
+it, and the floorplan check with the grade's 56% ceiling and its bad
+inputs. A dry run on a clean clone of commit 1e9b2cd with an empty `HOME`
+passed all 15 steps in 24.5 minutes at 4 threads, on a machine that was
+running two flows at the same time; it has not been timed on an idle
+machine.
 
 | Command | What it does |
 |---|---|
@@ -163,7 +252,8 @@ failing on its bad input). It takes about 10 minutes on 8 cores.
 | `make cases` | Regenerates `tests/cases/` from `model/make_cases.py` |
 | `make global_place` | Synthesis, floorplan, scan replacement, power grid, pins and global placement |
 | `make gds` | The whole flow to GDS, with the timing ECO after detailed routing and the final timing of both modes at the sign-off corners (`make corners`) |
-| `make signoff` | Release 1.0 from the checkout to GDS, the release 1.1 ECO on it, the hand-off views of both, both sign-off runs and every project check on both databases with its bad input; summary in `build/signoff/summary.txt` (about 2 hours 10 minutes on 8 cores; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Release 1.0 from the checkout to GDS (its `6_final.odb` checked against `runs/release-1.0-odb.sha256`), the release 1.1 ECO on it, the 7.5 ns grade in its copy beside them, the hand-off views of all three, the three sign-off runs and every project check on the three databases with its bad input; summary in `build/signoff/summary.txt` (`FLOW_CORES` 8 and `GRADE_CORES` 7; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make grade-gds`, `make grade-handoff` | Release 2.0: the copy in `build/g133/src` and its flow to GDS, and its views in `build/g133/handoff`; `make grade-place` stops after global placement, and `make grade-*` runs each project check in the copy |
 | `make handoff` | GDS, abstract LEF, netlist, Liberty at slow, typical and fast, SPEF at maximum, nominal and minimum RC and SDC by mode into `build/handoff`, each checked and loaded once as an integrator would |
 | `make scan-shift`, `make utilization` | Scan shift simulation through every chain, and utilization at the start of placement and on the final database |
 | `make picture` | Picture of the routed design |
@@ -176,7 +266,9 @@ OpenROAD and Yosys (with `read_slang`), Verilator, Icarus Verilog, KLayout,
 Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`. Only a `SIGNOFF PASS` from
 `signoff` counts as signed off; the project's own scripts cover only the scan
 shift simulation, the four-state reset simulation, utilization, skew and
-insertion delay, the stall path report and the floorplan and scan check. The build folder `build/` is not part of the
+insertion delay, the stall path report, the floorplan and scan check, and
+for the grade a comparison of the abstract's supply pins with release 1.0's,
+since sign-off's `[frozen]` pins check covers signal pins only. The build folder `build/` is not part of the
 repository.
 
 ## Repository
@@ -191,5 +283,6 @@ repository.
 | `constraints/` | SDC by mode (`func`, `shift`) and for the scan ports |
 | `flow/` | ORFS configuration, floorplan generator and Tcl hooks |
 | `scripts/` | CI and sign-off steps and the project's own checks |
+| `grade/` | Release 2.0: the copy's patches in order (`series`), its make targets and its pin list from release 1.0 |
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`pending`) |
 | `runs/` | Run table, run records and layout pictures |
