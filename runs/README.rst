@@ -54,6 +54,7 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    eco1-7     bc872c5   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    route-12   2ca8f61   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.050
    signoff-9  2ca8f61   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   eco1-8     2ca8f61   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same

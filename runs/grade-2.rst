@@ -135,7 +135,14 @@ clock and slack checks pass on the same build. The miss stands in
 ``signoff/pending`` as ``grade_clock_report``, and the grade is not signed
 off until the tree is balanced again; no further run was made.
 
-6. Not run, and weaknesses
+6. Release check
+================
+
+``signoff run signoff/ijssel_hlr_133.toml --release`` on the rebuild-7
+build (release-3), with the figures that g133-1 wrote into
+``runs/signoff.csv``, gave ``SIGNOFF PASS ijssel_hlr_133: 32 passed``.
+
+7. Not run, and weaknesses
 ==========================
 
 The grade's hold slack at the fast corner is +0.011 ns, 0.033 ns below

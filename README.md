@@ -33,12 +33,12 @@ Release 2.0, the 7.5 ns grade (section Release 2.0 below), is **not yet
 signed off**. `make signoff` on a clean checkout of commit 2ca8f61
 (rebuild-7) built release 1.0 again to the database recorded before the
 grade's changes, the release 1.1 ECO on it and the grade, and gave
-`SIGNOFF PASS ijssel_hlr: 29 passed` (signoff-9), RESULT_ECO and `SIGNOFF PASS
+`SIGNOFF PASS ijssel_hlr: 29 passed` (signoff-9), `SIGNOFF PASS ijssel_hlr_eco1: 31 passed` (eco1-8) and `SIGNOFF PASS
 ijssel_hlr_133: 31 passed` (g133-1, setup +0.235 ns, hold +0.011 ns at
-7.5 ns). RESULT_CHECKS The grade's clock report misses the clock plan (register
+7.5 ns). Every project check on the release 1.0 and 1.1 databases passed and failed on its bad input, and so did every check on the grade's database but one. The run took 2 hours 53 minutes. The grade's clock report misses the clock plan (register
 spread 0.403 ns at the slow corner against 0.3 ns, two SRAM clock pins 0.639
 and 0.615 ns early against at most 0.6 ns), and that miss stands in
-`signoff/pending`. RESULT_RELEASE
+`signoff/pending`. `signoff run signoff/ijssel_hlr_133.toml --release` on the same build (release-3) gave `SIGNOFF PASS ijssel_hlr_133: 32 passed`.
 
 ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
 flat timing across levels is run, and sign-off's `levels` check has nothing
@@ -191,7 +191,9 @@ SIGNOFF_ARGS=--record` on a clean checkout of commit 2ca8f61 (grade flow
 g133-route-5, sign-off g133-1), which gave `SIGNOFF PASS ijssel_hlr_133: 31
 passed`. The project's clock report misses the clock plan on that build
 (below), so the grade is **not signed off**: the miss stands in
-`signoff/pending`. The targets and the results are listed below.
+`signoff/pending`. `signoff run signoff/ijssel_hlr_133.toml --release` on
+the same build (release-3) gave `SIGNOFF PASS ijssel_hlr_133: 32 passed`.
+The targets and the results are listed below.
 
 | Target | Release 2.0 | Measured | Source |
 |---|---|---|---|
