@@ -524,36 +524,37 @@ constraints.
 
 The grade's clock trees follow section 5 with the arrivals listed below,
 from the clock report on the flow's extraction of the grade's release run.
-The ``clk`` registers spread over 0.403 ns at the slow corner, more than
-the 0.3 ns that the clock plan sets, and two SRAM clock pins come 0.639 and
-0.615 ns ahead of the register mean, against 0.3 to 0.6 ns. Sign-off's own
-clock and slack checks pass on the same build. The miss is open in
-``signoff/pending``.
+The ``clk`` registers spread over 0.269 ns at the slow corner and 0.114 ns
+at the fast one, the SRAM clock pins come 0.430 to 0.543 ns ahead of the
+register mean at the slow corner, and the ``axi_clk`` registers arrive
+within 0.027 ns of the ``clk`` registers. Unlike release 1.0, the timing
+ECO after routing delays four SRAM clock buffers and puts a sg13g2_buf_8
+ahead of the registers of 347 leaves.
 
-.. table:: Clock insertion delay of the grade in ns (g133-route-5)
+.. table:: Clock insertion delay of the grade in ns (g133-route-8)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
    ================== ======= ======================== ========================
-   clk registers      5351    2.376 / 2.475 / 2.779    1.016 / 1.061 / 1.191
-   clk SRAM pins      7       1.836 / 1.897 / 1.951    0.780 / 0.811 / 0.828
-   clk gates          87      1.320 / 1.768 / 2.100    0.564 / 0.756 / 0.894
-   axi_clk registers  102     2.454 / 2.457 / 2.461    1.085 / 1.088 / 1.092
+   clk registers      5351    2.379 / 2.469 / 2.648    1.020 / 1.061 / 1.134
+   clk SRAM pins      7       1.926 / 1.985 / 2.039    0.817 / 0.846 / 0.880
+   clk gates          87      1.320 / 1.767 / 2.100    0.566 / 0.758 / 0.896
+   axi_clk registers  102     2.453 / 2.456 / 2.461    1.085 / 1.088 / 1.092
    ================== ======= ======================== ========================
 
 The worst slacks of the grade's sign-off are listed below.
 
-.. table:: Worst slack of the grade (g133-1, g133-route-5)
+.. table:: Worst slack of the grade (g133-2, g133-route-8)
 
    ================================ ========== ==========
    Check                            Slow, max  Fast, min
                                     RC         RC
    ================================ ========== ==========
-   Setup, functional                +0.235 ns  +1.927 ns
-   Hold, functional                 +0.133 ns  +0.011 ns
-   Hold, scan shift                 +0.133 ns  +0.011 ns
+   Setup, functional                +0.319 ns  +1.876 ns
+   Hold, functional                 +0.179 ns  +0.040 ns
+   Hold, scan shift                 +0.179 ns  +0.040 ns
    ================================ ========== ==========
 
-The hold slack at the fast corner is 0.033 ns below release 1.0's. The
-power on the workload run is 94.8 mW, above the plan's estimate of about
+The hold slack at the fast corner is 0.004 ns below release 1.0's. The
+power on the workload run is 98.0 mW, above the plan's estimate of about
 87 mW, and the static drop is 0.33% of the supply.

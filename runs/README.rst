@@ -55,6 +55,9 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-12   2ca8f61   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.050
    signoff-9  2ca8f61   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    eco1-8     2ca8f61   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   route-13   9caaa79   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.050
+   signoff-10 9caaa79   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   eco1-9     9caaa79   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same
@@ -78,6 +81,10 @@ were made in the work tree with the grade patches named in their record
    g133-route-4  1e9b2cd   global route -0.694     -19.6     not read  n/a        n/a       1.077
    g133-route-5  2ca8f61   finish (GDS) +0.235 (8) 0.000 (8) +0.011(8) 0          0 (2)     1.077
    g133-1        2ca8f61   sign-off     +0.235 (4) 0.000 (4) +0.011    0          0 (6)     1.235 (7)
+   g133-route-6  75790d3   finish (GDS) +0.240 (8) 0.000 (8) +0.006(8) 0          0 (2)     1.077
+   g133-route-7  9caaa79   finish (GDS) +0.319 (8) 0.000 (8) +0.040(8) 0          0 (2)     1.077
+   g133-route-8  9caaa79   finish (GDS) +0.319 (8) 0.000 (8) +0.040(8) 0          0 (2)     1.077
+   g133-2        9caaa79   sign-off     +0.319 (4) 0.000 (4) +0.040    0          0 (6)     1.241 (7)
    ============= ========= ============ ========== ========= ========= ========== ========= ============
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
@@ -149,3 +156,13 @@ again to the database recorded in ``release-1.0-odb.sha256``, the release
 and trial routes and ``grade-2.rst`` its release runs, rebuild-5 to
 rebuild-7, and sign-off, with ``grade-2.png`` the picture of g133-route-5
 and ``grade-2-stall-paths.txt`` an excerpt of its stall path report.
+
+g133-route-6 and g133-route-7 are the grade's flow resumed from the global
+route of g133-route-5 in a copy of its build folder, with the clock ECO of
+the commit named; ``grade-3.rst`` is their record. route-13, signoff-10,
+eco1-9, g133-route-8 and g133-2 come from rebuild-9, ``make signoff`` on a
+clean checkout of 9caaa79, which built release 1.0 again to the database
+recorded in ``release-1.0-odb.sha256``, the release 1.1 ECO on it and the
+grade. ``grade-3.rst`` records it too, with ``grade-3.png`` the picture of
+g133-route-8 and ``grade-3-stall-paths.txt`` an excerpt of its stall path
+report; ``signoff.csv`` holds the figures of signoff-10, eco1-9 and g133-2.

@@ -18,7 +18,7 @@ sides.
 
 ## Status
 
-The design is **signed off** in two releases. Release 1.0 (commit 616e9f4)
+The design is **signed off** in three releases. Release 1.0 (commit 616e9f4)
 is the design built from the committed RTL. `make signoff` on a clean
 checkout of it (run route-9, sign-off run signoff-6) built every stage to
 GDS and the hand-off views and gave `SIGNOFF PASS ijssel_hlr: 29 passed`,
@@ -29,16 +29,17 @@ database and is signed off with its own configuration (section Release 1.1
 below). Only a `SIGNOFF PASS` from the `signoff` command counts as signed
 off.
 
-Release 2.0, the 7.5 ns grade (section Release 2.0 below), is **not yet
-signed off**. `make signoff` on a clean checkout of commit 2ca8f61
-(rebuild-7) built release 1.0 again to the database recorded before the
-grade's changes, the release 1.1 ECO on it and the grade, and gave
-`SIGNOFF PASS ijssel_hlr: 29 passed` (signoff-9), `SIGNOFF PASS ijssel_hlr_eco1: 31 passed` (eco1-8) and `SIGNOFF PASS
-ijssel_hlr_133: 31 passed` (g133-1, setup +0.235 ns, hold +0.011 ns at
-7.5 ns). Every project check on the release 1.0 and 1.1 databases passed and failed on its bad input, and so did every check on the grade's database but one. The run took 2 hours 53 minutes. The grade's clock report misses the clock plan (register
-spread 0.403 ns at the slow corner against 0.3 ns, two SRAM clock pins 0.639
-and 0.615 ns early against at most 0.6 ns), and that miss stands in
-`signoff/pending`. `signoff run signoff/ijssel_hlr_133.toml --release` on the same build (release-3) gave `SIGNOFF PASS ijssel_hlr_133: 32 passed`.
+Release 2.0, the 7.5 ns grade (section Release 2.0 below), is **signed
+off** at commit 9caaa79. `make signoff` on a clean checkout of it
+(rebuild-9) built release 1.0 again to the database recorded before the
+grade's changes, the release 1.1 ECO on it and the grade, and gave `SIGNOFF
+PASS ijssel_hlr: 29 passed` (signoff-10), `SIGNOFF PASS ijssel_hlr_eco1: 31
+passed` (eco1-9) and `SIGNOFF PASS ijssel_hlr_133: 31 passed` (g133-2,
+setup +0.319 ns, hold +0.040 ns at 7.5 ns). Every project check passed on
+all three databases and failed on its bad input, and `signoff/pending` is
+empty. The run took 3 hours 17 minutes. `signoff run
+signoff/ijssel_hlr_133.toml --release` on the same build (release-4) gave
+`SIGNOFF PASS ijssel_hlr_133: 32 passed`.
 
 ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
 flat timing across levels is run, and sign-off's `levels` check has nothing
@@ -185,43 +186,46 @@ scripts keep their release 1.0 settings. The grade's patches are:
 | `knee_state.patch` | the knee formed from the state register | knee unit, -0.27 ns at global placement |
 | `rebuffer.patch` | strings of rebuffer cells removed after the tree's repair, and the repair run again | a 45-cell string failed at global route |
 | `global_route.patch` | every net routed again ahead of the design repair after global route | the repair left a net one pin short (RSZ-0074) |
+| `clock_leaves.patch` | the clock ECO after routing delays a leaf's registers alone where its tree buffer drives more, from 0.24 ns before the latest register, and delays SRAM clock buffers more than 0.55 ns ahead of the register mean | register spread 0.403 ns on g133-route-5, from leaves delayed twice (`runs/grade-3.rst`) |
 
-Release 2.0 was built by rebuild-7, `make signoff HLR_RUN=rebuild-7
-SIGNOFF_ARGS=--record` on a clean checkout of commit 2ca8f61 (grade flow
-g133-route-5, sign-off g133-1), which gave `SIGNOFF PASS ijssel_hlr_133: 31
-passed`. The project's clock report misses the clock plan on that build
-(below), so the grade is **not signed off**: the miss stands in
-`signoff/pending`. `signoff run signoff/ijssel_hlr_133.toml --release` on
-the same build (release-3) gave `SIGNOFF PASS ijssel_hlr_133: 32 passed`.
+Release 2.0 was built by rebuild-9, `make signoff HLR_RUN=rebuild-9
+SIGNOFF_ARGS=--record` on a clean checkout of commit 9caaa79 (grade flow
+g133-route-8, sign-off g133-2), which gave `SIGNOFF PASS ijssel_hlr_133: 31
+passed`, and every project check passed on the grade's database, so the
+grade is **signed off**. `signoff run signoff/ijssel_hlr_133.toml --release`
+on the same build (release-4) gave `SIGNOFF PASS ijssel_hlr_133: 32
+passed`. The earlier release run rebuild-7 (commit 2ca8f61, g133-1) passed
+sign-off but missed the clock plan in the project's clock report.
 The targets and the results are listed below.
 
 | Target | Release 2.0 | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner, maximum RC | 7.5 ns | +0.235 ns worst slack, both modes | g133-1 |
-| Hold at fast corner, minimum RC | met | +0.011 ns worst slack, both modes | g133-1 |
-| AXI clock | 15.0 ns, timed with `clk` | `axi_clk` registers 0.018 ns before `clk` registers (slow), 0.027 ns after (fast) | g133-route-5, `make grade-clock-report` |
-| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | g133-1 |
-| Function | release 1.1's, bit-exact | 12 bench runs pass on RTL, gate simulation passes, 4 of 4 planted faults caught | g133-1 |
-| Throughput, latency | 1 pixel per cycle, 22 cycles constant | 1.0, 22 | g133-1 |
-| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` ports, pins, pin order, outline: 0 changes | g133-1 |
-| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS TopMetal1 shapes, equal to release 1.0's | g133-route-5, `make grade-supply-pins` |
-| Starting utilization | at most 56% (release 1.0: 53.07%) | 54.56% | g133-route-5, `make grade-utilization` |
-| Cells, die area | at most 60,000; at most 2,040,000 um2 | 46,978 after synthesis; 2,034,719 um2 | g133-1 |
-| Layers, DRC, LVS | signals on Metal1 to Metal5, clean, no waiver | 0 router violations, 0 DRC violations (SRAMs as black boxes), LVS passed | g133-1 |
-| Static IR drop | 3% per rail | 0.33% at 94.8 mW on the workload run | g133-1 |
-| Stall paths | met at both corners, no exception | 548 endpoints, worst setup +2.566 ns (slow), worst hold +0.186 ns (fast), sign-off extraction | `make grade-stall-paths` |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns | **missed**: register spread 0.403 ns (slow) and 0.174 ns (fast); SRAM pins 0.578 ns early on the mean, two of them 0.639 and 0.615 ns; `axi_clk` within 0.027 ns | `make grade-clock-report` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.0% lines, 97.0% branches; 28 of 30, 15 of 20 | g133-1 |
+| Core clock, setup at slow corner, maximum RC | 7.5 ns | +0.319 ns worst slack, both modes | g133-2 |
+| Hold at fast corner, minimum RC | met | +0.040 ns worst slack, both modes | g133-2 |
+| AXI clock | 15.0 ns, timed with `clk` | `axi_clk` registers 0.013 ns before `clk` registers (slow), 0.027 ns after (fast) | g133-route-8, `make grade-clock-report` |
+| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | g133-2 |
+| Function | release 1.1's, bit-exact | 12 bench runs pass on RTL, gate simulation passes, 4 of 4 planted faults caught | g133-2 |
+| Throughput, latency | 1 pixel per cycle, 22 cycles constant | 1.0, 22 | g133-2 |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` ports, pins, pin order, outline: 0 changes | g133-2 |
+| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS TopMetal1 shapes, equal to release 1.0's | g133-route-8, `make grade-supply-pins` |
+| Starting utilization | at most 56% (release 1.0: 53.07%) | 54.56% | g133-route-8, `make grade-utilization` |
+| Cells, die area | at most 60,000; at most 2,040,000 um2 | 46,978 after synthesis; 2,034,719 um2 | g133-2 |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean, no waiver | 0 router violations, 0 DRC violations (SRAMs as black boxes), LVS passed | g133-2 |
+| Static IR drop | 3% per rail | 0.33% at 98.0 mW on the workload run | g133-2 |
+| Stall paths | met at both corners, no exception | 548 endpoints, worst setup +2.593 ns (slow), worst hold +0.191 ns (fast), sign-off extraction | g133-route-8, `runs/grade-3-stall-paths.txt` |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns | register spread 0.269 ns (slow) and 0.114 ns (fast); SRAM pins 0.430 to 0.543 ns early (0.485 ns on the mean); `axi_clk` within 0.027 ns | g133-route-8, `make grade-clock-report` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.0% lines, 97.0% branches; 28 of 30, 15 of 20 | g133-2 |
 
 The survivors are those of release 1.1 (`runs/mutants-2.rst`) less the step 0
 accumulator bit, which the bisection patch removed. The RTL comparison proves
 17,719 of 17,722 compare points, the other three (bit 25 of `p21_product` in
 each encoder lane) resting on 20,000 random cycles, as in release 1.1. The
 power is above the plan's estimate of about 87 mW. The records are
-`runs/grade-1.rst` (the placements that judged each patch) and
-`runs/grade-2.rst` (the release runs).
+`runs/grade-1.rst` (the placements that judged each patch),
+`runs/grade-2.rst` (the release runs up to rebuild-7) and `runs/grade-3.rst`
+(the clock ECO and the release run rebuild-9).
 
-![Routed layout of the grade, run g133-route-5](runs/grade-2.png)
+![Routed layout of the grade, run g133-route-8](runs/grade-3.png)
 
 `signoff/ijssel_hlr_133.toml` signs it off with the locked
 `signoff/ijssel_hlr_133.limits.toml`, the release 1.0 database as the
