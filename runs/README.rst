@@ -166,3 +166,7 @@ recorded in ``release-1.0-odb.sha256``, the release 1.1 ECO on it and the
 grade. ``grade-3.rst`` records it too, with ``grade-3.png`` the picture of
 g133-route-8 and ``grade-3-stall-paths.txt`` an excerpt of its stall path
 report; ``signoff.csv`` holds the figures of signoff-10, eco1-9 and g133-2.
+
+``release-2.0-odb.sha256`` holds the SHA-256 of the grade's ``6_final.odb``
+from rebuild-9 (g133-route-8, built at 7 threads on 9caaa79), recorded before
+any script that the grade shares with release 1.2 changed.
