@@ -9,8 +9,10 @@ export FLOW_CORES
 export TMPDIR ?= /tmp
 
 include flow/flow.mk
+include flow/copy.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 
 .PHONY: ci model-test cases check-cases bench bench-mutants early check-floorplan check-floorplan-bad signoff reset-xcheck reset-xcheck-bad clock-report stall-paths stall-paths-bad
 .PHONY: clock-report-period-bad stall-paths-period-bad supply-pins supply-pins-bad

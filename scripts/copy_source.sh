@@ -1,33 +1,35 @@
 #!/usr/bin/env bash
 # ---------------------------------------------------------------
-# source.sh  Project copy of the 7.5 ns grade
+# copy_source.sh  Patched project copy of a later release
 # ---------------------------------------------------------------
 #
-# Usage: grade/source.sh FOLDER
+# Usage: scripts/copy_source.sh FOLDER SERIES
 # The copy is the repository with the release 1.1 patch and then the
-# patches that grade/series lists applied. Synthesis, the flow, the views
-# and the project checks run in the copy as the project's root, and its
-# build folder links to FOLDER's parent. FOLDER/../design.json names every
-# file by its path from this root, where sign-off runs.
+# patches that SERIES lists, by their path from this root, applied in
+# order. Synthesis, the flow, the views and the project checks run in the
+# copy as the project's root, and its build folder links to FOLDER's
+# parent. FOLDER/../design.json names every file by its path from this
+# root, where sign-off runs.
 set -eu
 cd "$(dirname "$0")/.."
 
 folder="$1"
+series="$2"
 staging="${folder}.new"
 
 rm -rf "${staging}"
 mkdir -p "${staging}"
-cp -r Makefile design.json constraints doc eco flow grade model rtl scripts tb tests "${staging}/"
+cp -r Makefile design.json constraints doc eco flow grade lp model rtl scripts tb tests "${staging}/"
 patch -p1 --quiet --forward --no-backup-if-mismatch -d "${staging}" < eco/pass_done_w1c.patch
 while read -r name; do
   case "${name}" in ""|"#"*) continue ;; esac
-  patch -p1 --quiet --forward --no-backup-if-mismatch -d "${staging}" < "grade/${name}"
-done < grade/series
+  patch -p1 --quiet --forward --no-backup-if-mismatch -d "${staging}" < "${name}"
+done < "${series}"
 
 # Only files whose content changed are written, so that later stages
 # see the dates of real changes.
 mkdir -p "${folder}"
-rsync -rc --delete --exclude /build --out-format="source.sh: %n" "${staging}/" "${folder}/"
+rsync -rc --delete --exclude /build --out-format="copy_source.sh: %n" "${staging}/" "${folder}/"
 rm -rf "${staging}"
 ln -sfn .. "${folder}/build"
 
