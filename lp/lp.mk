@@ -9,7 +9,8 @@ $(eval $(call copy_release,lp,$(LP_BUILD),lp/series,$(LP_CONFIG),56))
 
 LP_PARASITICS = $(FLOW_ROOT)/build/signoff/ijssel_hlr_lp/parasitics
 
-.PHONY: lp-stall-paths lp-stall-paths-bad lp-clock-report-period-bad lp-stall-paths-period-bad lp-utilization-bad
+.PHONY: lp-stall-paths lp-stall-paths-bad lp-clock-report-period-bad lp-stall-paths-period-bad lp-utilization-bad \
+        lp-reset-xcheck-bad
 
 lp-stall-paths:
 	env HLR_PARASITICS=$(LP_PARASITICS) $(lp_MAKE) stall-paths
@@ -26,3 +27,6 @@ lp-stall-paths-period-bad:
 
 lp-utilization-bad:
 	$(lp_MAKE) utilization-bad
+
+lp-reset-xcheck-bad: lp-source
+	$(lp_MAKE) reset-xcheck-bad

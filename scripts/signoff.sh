@@ -4,11 +4,12 @@
 # ---------------------------------------------------------------
 #
 # Usage: scripts/signoff.sh   (make signoff)
-# Builds release 1.0, the release 1.1 ECO on its database and the 7.5 ns
-# grade (release 2.0), and runs sign-off and the project checks on all
-# three. Exits with 0 only when every sign-off run passes and every
-# project check passes. The release flow and the grade's flow run side by
-# side at FLOW_CORES and GRADE_CORES threads.
+# Builds release 1.0, the release 1.1 ECO on its database, the 7.5 ns
+# grade (release 2.0) and the power release 1.2, and runs sign-off and the
+# project checks on all four. Exits with 0 only when every sign-off run
+# passes and every project check passes. The release flow and the grade's
+# flow run side by side at FLOW_CORES and GRADE_CORES threads, and release
+# 1.2 follows the release flow at LP_CORES threads.
 # SIGNOFF_ARGS adds options to the sign-off runs (--record renews
 # runs/signoff.csv). HLR_RUN names the run in the stall path report.
 set -u
@@ -20,6 +21,7 @@ mkdir -p build/signoff
 export HLR_RUN="${HLR_RUN:-$(git rev-parse --short HEAD)}"
 cores="${FLOW_CORES:-8}"
 grade_cores="${GRADE_CORES:-7}"
+lp_cores="${LP_CORES:-8}"
 
 # A project check that fails is still open when signoff/pending lists it.
 step() {
@@ -41,8 +43,14 @@ step() {
 # Release 1.0 and 1.1
 # ---------------------------------------------------------------
 
+wait_for() {
+  while ! grep -q "^$1 " "${summary}"; do
+    sleep 30
+  done
+}
+
 # The sign-off run refuses a folder that holds files of another run
-rm -rf build/signoff/ijssel_hlr build/signoff/ijssel_hlr_eco1 build/signoff/ijssel_hlr_133
+rm -rf build/signoff/ijssel_hlr build/signoff/ijssel_hlr_eco1 build/signoff/ijssel_hlr_133 build/signoff/ijssel_hlr_lp
 
 releases() {
   step flow             make gds FLOW_CORES="${cores}"
@@ -64,17 +72,31 @@ releases() {
 # so it waits for that flow.
 grade() {
   step grade_flow       make grade-gds FLOW_CORES="${grade_cores}"
+  step grade_db         sha256sum --check --strict runs/release-2.0-odb.sha256
   step grade_handoff    make grade-handoff
-  while ! grep -q "^flow " "${summary}"; do
-    sleep 30
-  done
+  wait_for flow
   step grade_pins       make grade-pins
   step grade_signoff_run signoff run signoff/ijssel_hlr_133.toml -j "${grade_cores}" ${SIGNOFF_ARGS:-}
   tail -1 build/signoff/grade_signoff_run.log | tee -a "${summary}"
 }
 
+# ---------------------------------------------------------------
+# Release 1.2, power recovery at 120 MHz
+# ---------------------------------------------------------------
+
+# Its flow takes the release flow's cores once that flow has ended, and
+# its sign-off compares pins and outline with that database.
+power() {
+  wait_for flow
+  step lp_flow          make lp-gds FLOW_CORES="${lp_cores}"
+  step lp_handoff       make lp-handoff
+  step lp_signoff_run   signoff run signoff/ijssel_hlr_lp.toml -j "${lp_cores}" ${SIGNOFF_ARGS:-}
+  tail -1 build/signoff/lp_signoff_run.log | tee -a "${summary}"
+}
+
 releases &
 grade &
+power &
 wait
 
 # ---------------------------------------------------------------
@@ -116,7 +138,23 @@ step grade_floorplan       make grade-floorplan
 step grade_floorplan_bad   make grade-floorplan-bad
 step grade_supply_pins     make grade-supply-pins
 
-# Only SIGNOFF PASS on all three counts, besides every step
-if grep -q "FAIL" "${summary}" || [ "$(grep -c "^SIGNOFF PASS" "${summary}")" -ne 3 ]; then
+# And on release 1.2's
+step lp_scan_shift         make lp-scan-shift
+step lp_scan_shift_bad     make lp-scan-shift-bad
+step lp_reset_xcheck       make lp-reset-xcheck
+step lp_reset_xcheck_bad   make lp-reset-xcheck-bad
+step lp_utilization        make lp-utilization
+step lp_utilization_bad    make lp-utilization-bad
+step lp_clock_report       make lp-clock-report
+step lp_clock_period_bad   make lp-clock-report-period-bad
+step lp_stall_paths        make lp-stall-paths
+step lp_stall_paths_bad    make lp-stall-paths-bad
+step lp_stall_period_bad   make lp-stall-paths-period-bad
+step lp_floorplan          make lp-floorplan
+step lp_floorplan_bad      make lp-floorplan-bad
+step lp_supply_pins        make lp-supply-pins
+
+# Only SIGNOFF PASS on all four counts, besides every step
+if grep -q "FAIL" "${summary}" || [ "$(grep -c "^SIGNOFF PASS" "${summary}")" -ne 4 ]; then
   exit 1
 fi
