@@ -679,3 +679,126 @@ single registers, and the flow's repair builds their buffer trees, which
 sign-off's electrical check holds to 8 loads. The sentence is wrong about
 the registers. It is left as it stands in the released text, whose builds
 it does not change.
+
+8. Power recovery at 120 MHz (release 1.2)
+==========================================
+
+8.1 Plan
+--------
+
+Release 1.2 is release 1.1 at the same clocks, outline and pins, with clock
+enables on the idle pipeline stages and a clock tree sized to its loads. The
+plan was reviewed against the requirements, the released RTL, bench,
+interface and run records, and the kit's typical Liberty, by a reader who had
+no part in it. The reader checked the buffer figures of the plan against the
+Liberty and found them right, and confirmed that 25,107 of the 61,971 cycles
+of the workload run carry no pixel. The faults below were found and the plan
+was corrected.
+
+.. list-table:: Findings of the review of release 1.2's plan
+   :header-rows: 1
+   :widths: 6 38 10 46
+
+   * - No.
+     - Failing case
+     - Severity
+     - Resolution and test
+   * - L1
+     - Gating the frame-store pass-through on its valid breaks
+       ``fs_out_data``, which the Interface defines in every cycle, reset
+       included (input of edge n at edge n + 2), and which the bench compares
+       in every cycle with random data and valid high in 60% of cycles.
+     - High
+     - The pass-through stays on the free clock (Specification, section
+       5.1). Covered by every bench run on release 1.2's copy (``make
+       lp-bench-mutants``, 16 of 16 bench items), in which the frame-store
+       check is on.
+   * - L2
+     - Gating the knee unit outside its pass stops the knee table read
+       capture, which the upsampler reads during active video, and the state
+       machine, which sees the one-cycle frame-end pulse only when idle, so
+       ``pix_in_ready`` would stay low after the first end of frame.
+     - High
+     - Only the pass datapath is gated. The state machine, grid outputs,
+       ``table_valid``, the table read capture and the statistics read
+       requests stay on the free clock, and the SRAM read enables are
+       unchanged. Covered by ``+test=darkbright``, which streams the
+       ``wide`` case (five grid columns) from a core reset, and the runs on
+       ``frames3`` (``+test=workload`` and both backpressure runs) on the
+       copy. The locked bench streams no frame with ``CTRL.PASS_EN`` clear,
+       so that case is covered only by the review of section 8.2, whose
+       comparison is not part of the repository.
+   * - L3
+     - The first estimate counted SRAM savings that do not exist and the
+       full register power of idle cycles, where an idle register spends
+       only its clock-pin energy.
+     - Medium
+     - The estimate was redone, and the breakdown of release 1.1 checked it
+       before any patch (``runs/power-1.rst``). Covered by that record and
+       by sign-off's ``power_mw`` goal on release 1.2.
+
+Three risks were named without a failing case. A mutant that holds a new
+enable high only costs power and cannot be seen at the ports. Release 2.0's
+database SHA-256 had not been recorded; it is now in
+``runs/release-2.0-odb.sha256`` and ``make signoff`` checks it. The fourth
+flow makes ``make signoff`` about 1.5 to 2 hours longer.
+
+8.2 Review of the clock enable patch
+------------------------------------
+
+``lp/clock_enable.patch`` was read, hunk by hunk, against the
+Specification's sections 5, 12, 13.3 and 14, the Interface and the plan by a
+reader who had no part in it. The reader worked stalls in mid-line, the first
+pixel after reset, a frame end followed by the knee pass, frames with
+``CTRL.PASS_EN`` clear and with geometry errors, AXI table accesses during
+active video and scan shift through the patched RTL. The reader also built
+release 1.1 and release 1.2 side by side in Verilator and compared every
+output port in every cycle in which the Interface defines it, over 52
+randomized runs of about 20 million cycles and 9.6 million output pixels:
+frames of 64 to 1920 by 64 to 200 pixels, input gaps of 0 to 60%, output
+ready high, random or low in bursts of up to 120 cycles, curve and register
+traffic during video with ``CTRL.PASS_EN`` cleared in about 30% of its
+writes, irregular lines, and core and AXI resets in mid-traffic and inside a
+knee pass. No output differed. Three faults planted in a copy (a stage gate
+enabled one stage early, the upsampler's sum gate on the wrong valid, and a
+knee gate without its frame-end term) were each caught. The four-state reset
+check passed on the patched RTL and still failed on its bad input.
+
+No fault of the RTL was found. The findings below concern the documents and
+the plan's estimate.
+
+.. list-table:: Findings of the review of the clock enable patch
+   :header-rows: 1
+   :widths: 6 38 10 46
+
+   * - No.
+     - Finding
+     - Severity
+     - Resolution
+   * - R1
+     - Section 5.1 said the output buffer takes stage data only for a valid
+       pixel. With one pixel in the output buffer, ready high and P22 empty,
+       the pop loads ``pix_out_data`` with the held P22 codes as
+       ``pix_out_valid`` falls. The Interface allows this (section 2.3).
+     - Low
+     - Section 5.1 now says that the output register can show the held
+       codes while ``pix_out_valid`` is low.
+   * - R2
+     - The list of registers on the free clock missed the knee unit's
+       statistics read requests, and the text did not say that the knee
+       pass gates open for one edge at every frame end, also when no pass
+       follows.
+     - Low
+     - Both added to section 5.1. No gated register changes at that edge.
+   * - R3
+     - The plan counts 613 knee flip-flops as gated. The patch gates 515;
+       the state machine, the statistics requests and the 48-bit table
+       capture stay on the free clock by finding L2, so the knee saving is
+       about 1.7 mW rather than 2 mW.
+     - Low
+     - No RTL change. The measured power is in the run records.
+
+The reader did not run timing, power, gate simulation or scan shift on a
+netlist. The enable of the P0 data gate starts at the ``pix_in_valid`` port
+rather than at a register, and is read in the routed port budget and the
+stall path report.

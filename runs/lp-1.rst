@@ -2,9 +2,9 @@
 .. lp-1.rst  Release 1.2, clock tree sizing trials and lp-route-1
 .. ---------------------------------------------------------------
 
-=====================================================
+========================================================
 Release 1.2 tree trials lp-cts-1 to lp-cts-7, lp-route-1
-=====================================================
+========================================================
 
 1. Trials on release 1.0's placement
 ====================================

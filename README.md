@@ -41,6 +41,20 @@ empty. The run took 3 hours 17 minutes. `signoff run
 signoff/ijssel_hlr_133.toml --release` on the same build (release-4) gave
 `SIGNOFF PASS ijssel_hlr_133: 32 passed`.
 
+Release 1.2, the same block at 120 MHz for less power (section Release 1.2
+below), is **not yet signed off**. Its patches are in `lp/` and its
+configuration is `signoff/ijssel_hlr_lp.toml`. Development runs of its flow
+met the power goal: lp-route-3 (commit dfc1e95) gave 49.55 mW on the
+workload run against the goal of 60 mW and release 1.1's 78.5 mW, and eight
+sign-off groups passed on it (power, ir, corners, parasitics, slack, clocks,
+electrical and frozen). Still open: its clock report missed the clock plan
+on one SRAM clock pin (0.639 ns early against 0.3 to 0.6 ns), which the ECO
+of commit 1ca6b2e addresses, and `make signoff` of all four releases from a
+clean checkout, with the full sign-off of release 1.2 and its project
+checks, has not been run. Releases 1.0, 1.1 and 2.0 stay signed off as
+above; release 2.0's database SHA-256 from rebuild-9 is now recorded in
+`runs/release-2.0-odb.sha256`, and `make signoff` checks it.
+
 ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
 flat timing across levels is run, and sign-off's `levels` check has nothing
 to judge.
@@ -232,6 +246,70 @@ power is above the plan's estimate of about 87 mW. The records are
 `[frozen]` start for ports, pins, pin order and outline, and the four planted
 faults of release 1.1 (`tests/cases/g133_faults/`).
 
+## Release 1.2
+
+Release 1.2 is release 1.1 built again for lower power, at the same clocks:
+`clk` at 8.333 ns and `axi_clk` at 16.667 ns, release 1.1's function, 22
+cycles of latency at one pixel per cycle, and release 1.0's top module,
+ports, outline, signal pins and TopMetal1 supply straps, so that it takes
+release 1.0's place in the chip's floorplan. Its goal is at most 60 mW on
+the bench's workload run at the typical corner, where release 1.1 takes
+78.5 mW. The breakdown of release 1.1 (`runs/power-1.rst`) put 36.4 mW in
+the clock network, 32.4 mW of it in sg13g2_buf_16 tree buffers, and 27.6 mW
+in the registers, which were clocked in every cycle with or without a
+pixel. The changes are described in the specification's text for the
+release (sections 5.1 and 12 of the copy), the reviews of the plan and of
+the RTL patch in `doc/design_review.rst`, section 8, and what differs for
+the chip in `doc/integration.rst`, section 13.
+
+Release 1.2 is built like release 2.0: `make lp-gds` writes `build/lp/src`,
+a copy of the repository with `eco/pass_done_w1c.patch` and the patches of
+`lp/series` applied, and runs synthesis, the flow, the views (`make
+lp-handoff`) and the project checks (`make lp-*`) in that copy. The copy is
+made by `scripts/copy_source.sh` with the make targets of `flow/copy.mk`,
+which the grade uses too. The patches are:
+
+| Patch | Change | Reason |
+|---|---|---|
+| `grade/pins.patch` | every signal pin from `grade/release_pins.txt`, fixed before placement | drop-in pins, as in release 2.0 |
+| `lp/clock_enable.patch` | a stage's data clock gate opens only when `advance` is high and a valid pixel enters it (64 gates, 2,683 flip-flops); the knee unit's pass datapath (515 flip-flops) is gated outside its pass by ten new gates | idle cycles, 40.5% of the workload run, clocked every register |
+| `grade/clock_leaves.patch` | the clock ECO after routing delays a leaf's registers alone where its tree buffer drives more, and delays SRAM clock buffers that are too early | leaves delayed twice on lp-route-1 (register spread 0.341 ns), as on the grade |
+| `lp/clock_tree.patch` | tree buffers sized after the tree: sg13g2_buf_8 above the leaves, each leaf the smallest buffer that meets 150 ps at the slow corner, a net slowed by the later edits sized up again; late clock gates take an earlier tree net; the ECO counts 0.11 ns a chain cell and sizes its SRAM chains | tree power (`runs/lp-1.rst`), late gates and short chains on lp-route-2 (`runs/lp-2.rst`) |
+| `lp/route_rules.patch` | slew and capacitance repaired on the routed design's extraction before the timing ECO | SRAM pin misses on lp-route-1 and lp-route-2 |
+
+The power of the runs so far is listed below, from sign-off's power check on
+the routed database of each run at the typical corner on the workload run.
+
+| Run | Commit | Patches | Clock mW | Registers mW | SRAM mW | Logic mW | Total mW |
+|---|---|---|---|---|---|---|---|
+| eco1-9 (release 1.1) | 9caaa79 | none | 36.39 | 27.60 | 7.90 | 6.65 | 78.53 |
+| lp-route-1 | 99cbd48 | tree sizing | 17.15 | 27.20 | 7.90 | 6.71 | 58.96 |
+| lp-route-2 | 56ed7d9 | and clock enables | 17.21 | 20.06 | 7.90 | 6.02 | 51.18 |
+| lp-route-3 | dfc1e95 | and late gates, slew repair | 15.60 | 20.01 | 7.90 | 6.04 | 49.55 |
+
+The targets and the results so far are listed below. The figures come from
+development runs in their own build folders, not from a release run: `make
+signoff` on a clean checkout, which builds all four releases and runs the
+full sign-off of release 1.2 (with DRC, LVS, equivalence, gate simulation
+and its planted faults) and its project checks, has not been run yet.
+
+| Target | Release 1.2 | Measured | Source |
+|---|---|---|---|
+| Power on the workload run | at most 60 mW | 49.55 mW | lp-route-3, sign-off `power` |
+| Core clock, setup at slow corner | 8.333 ns | +0.098 ns worst slack (a `clk` to `axi_clk` path) | lp-route-3, sign-off `slack` |
+| Hold at fast corner | met | +0.057 ns | lp-route-3, sign-off `slack` |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed | lp-route-3 |
+| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL; faults not yet run | CI step `signoff_lp` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | passed, 28 of 30 and 15 of 20 | CI step `signoff_lp` |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.275 ns (slow), 0.111 ns (fast); one SRAM pin 0.639 ns early (miss); `axi_clk` within 0.043 ns; slew 99.4 ps | lp-route-3, `make clock-report` in its copy, sign-off `clocks` |
+| Static IR drop | 3% per rail | 0.32% | lp-route-3, sign-off `ir` |
+| Stall paths, utilization, scan shift, reset check, supply pins | as release 1.0 | not yet run on a release 1.2 database | |
+
+`scripts/power_breakdown.py` writes the breakdown tables of a sign-off power
+run from its instance table, and `scripts/power_estimate.tcl` estimates the
+power of a database before routing from sign-off's gate simulation of its
+netlist. Both make records and judge nothing.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the reference
@@ -242,11 +320,11 @@ runs the four-state reset check (`scripts/reset_xcheck.sh`) and shows it
 failing on its bad input, takes the flow through global placement, runs
 `signoff run --early` on the placed database, and holds the placed design to
 the floorplan and scan targets (`scripts/check_floorplan.py`, also shown
-failing on its bad input). For the 7.5 ns grade it runs the same sign-off
-groups on `signoff/ijssel_hlr_133.toml`, the grade's flow through global
-placement in its copy (beside the release's steps), `signoff run --early` on
-it, and the floorplan check with the grade's 56% ceiling and its bad
-inputs. A dry run on a clean clone of commit 1e9b2cd with an empty `HOME`
+failing on its bad input). For the 7.5 ns grade and for release 1.2 it runs the
+same sign-off groups on `signoff/ijssel_hlr_133.toml` and
+`signoff/ijssel_hlr_lp.toml`, each copy's flow through global placement
+(beside the release's steps), `signoff run --early` on it, and the floorplan
+check with the 56% ceiling and its bad inputs. A dry run on a clean clone of commit 1e9b2cd with an empty `HOME`
 passed all 15 steps in 24.5 minutes at 4 threads, on a machine that was
 running two flows at the same time; it has not been timed on an idle
 machine.
@@ -258,8 +336,9 @@ machine.
 | `make cases` | Regenerates `tests/cases/` from `model/make_cases.py` |
 | `make global_place` | Synthesis, floorplan, scan replacement, power grid, pins and global placement |
 | `make gds` | The whole flow to GDS, with the timing ECO after detailed routing and the final timing of both modes at the sign-off corners (`make corners`) |
-| `make signoff` | Release 1.0 from the checkout to GDS (its `6_final.odb` checked against `runs/release-1.0-odb.sha256`), the release 1.1 ECO on it, the 7.5 ns grade in its copy beside them, the hand-off views of all three, the three sign-off runs and every project check on the three databases with its bad input; summary in `build/signoff/summary.txt` (`FLOW_CORES` 8 and `GRADE_CORES` 7; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Release 1.0 from the checkout to GDS (its `6_final.odb` checked against `runs/release-1.0-odb.sha256`), the release 1.1 ECO on it, the 7.5 ns grade in its copy beside them (its `6_final.odb` checked against `runs/release-2.0-odb.sha256`), release 1.2 in its copy once the release flow has ended, the hand-off views of all four, the four sign-off runs and every project check on the four databases with its bad input; summary in `build/signoff/summary.txt` (`FLOW_CORES` 8, `GRADE_CORES` 7 and `LP_CORES` 8; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make grade-gds`, `make grade-handoff` | Release 2.0: the copy in `build/g133/src` and its flow to GDS, and its views in `build/g133/handoff`; `make grade-place` stops after global placement, and `make grade-*` runs each project check in the copy |
+| `make lp-gds`, `make lp-handoff` | Release 1.2: the copy in `build/lp/src` and its flow to GDS, and its views in `build/lp/handoff`; `make lp-place` stops after global placement, and `make lp-*` runs each project check in the copy |
 | `make handoff` | GDS, abstract LEF, netlist, Liberty at slow, typical and fast, SPEF at maximum, nominal and minimum RC and SDC by mode into `build/handoff`, each checked and loaded once as an integrator would |
 | `make scan-shift`, `make utilization` | Scan shift simulation through every chain, and utilization at the start of placement and on the final database |
 | `make picture` | Picture of the routed design |
@@ -273,7 +352,7 @@ Python 3 and the IHP SG13G2 PDK in `$PDK_ROOT`. Only a `SIGNOFF PASS` from
 `signoff` counts as signed off; the project's own scripts cover only the scan
 shift simulation, the four-state reset simulation, utilization, skew and
 insertion delay, the stall path report, the floorplan and scan check, and
-for the grade a comparison of the abstract's supply pins with release 1.0's,
+for the grade and release 1.2 a comparison of the abstract's supply pins with release 1.0's,
 since sign-off's `[frozen]` pins check covers signal pins only. The build folder `build/` is not part of the
 repository.
 
@@ -290,5 +369,6 @@ repository.
 | `flow/` | ORFS configuration, floorplan generator and Tcl hooks |
 | `scripts/` | CI and sign-off steps and the project's own checks |
 | `grade/` | Release 2.0: the copy's patches in order (`series`), its make targets and its pin list from release 1.0 |
+| `lp/` | Release 1.2: the copy's patches in order (`series`) and its make targets; the copy itself is made by `scripts/copy_source.sh` with the targets of `flow/copy.mk`, shared with the grade |
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`pending`) |
 | `runs/` | Run table, run records and layout pictures |
