@@ -558,3 +558,89 @@ The worst slacks of the grade's sign-off are listed below.
 The hold slack at the fast corner is 0.004 ns below release 1.0's. The
 power on the workload run is 98.0 mW, above the plan's estimate of about
 87 mW, and the static drop is 0.33% of the supply.
+
+13. Power recovery at 120 MHz (release 1.2)
+===========================================
+
+13.1 What the chip sees
+-----------------------
+
+Release 1.2 is release 1.1 built again for lower power, and a drop-in for
+release 1.0. The clocks, port budgets, uncertainties and derates are those
+of release 1.0, and the top module, ports, outline, signal pin shapes, edges
+and order and the TopMetal1 supply straps are release 1.0's, so the block
+takes release 1.0's place in the chip's floorplan without change. The
+function is release 1.1's, with the same latency, and every port behaves
+cycle by cycle as before.
+
+One difference can be seen at a port, where the Interface leaves it free:
+while ``pix_out_valid`` is low, ``pix_out_data`` holds the codes of the last
+pixel that passed the output stages rather than changing (ijssel-hlr
+Interface, section 2.3). What else differs for the chip is the power, the
+views, the insertion delays and the slacks below.
+
+13.2 Views
+----------
+
+``make lp-handoff`` writes the release's views into ``build/lp/handoff`` from
+its build (``make lp-gds``), in the same set and form as section 2. The
+release is built in ``build/lp/src``, a copy of the repository with the
+release 1.1 patch and the patches of ``lp/series`` applied, and every view
+and check of it is made in that copy.
+
+13.3 Power
+----------
+
+The power on the bench's workload run at the typical corner is compared
+below with release 1.0's (section 9). The release 1.2 figures come from
+sign-off's power and drop checks on lp-route-4 (lp-signoff-1), a development
+build of the release's patches; the release run of release 1.2 has not been
+made yet.
+
+.. table:: Power and static drop, release 1.0 (signoff-6) and release 1.2 (lp-signoff-1)
+
+   ========================== ================= =================
+   Figure                     Release 1.0       Release 1.2
+   ========================== ================= =================
+   Total power                78.5 mW           49.6 mW
+   Clock network              36.4 mW           15.6 mW
+   Registers                  27.6 mW           20.0 mW
+   Combinational logic        6.7 mW            6.0 mW
+   SRAMs                      7.9 mW            7.9 mW
+   Worst drop, VDD            4.53 mV (0.38%)   3.79 mV (0.32%)
+   Worst drop, VSS            3.75 mV (0.31%)   3.56 mV (0.30%)
+   ========================== ================= =================
+
+The power follows the pixel rate more closely than in release 1.0, because
+the pipeline stages are clocked only for valid pixels: the workload run
+carries a pixel in 59.5% of its cycles, and a raster with more blanking
+spends less.
+
+13.4 Clocks and slack
+---------------------
+
+The clock trees follow section 5, with the buffers sized to their loads
+(sg13g2_buf_8 above the leaves, sg13g2_buf_2 to sg13g2_buf_16 at the
+leaves), the pipeline gates enabled by the valid bits and ten further gates
+in the knee unit. The arrivals are listed below, from the clock report on
+the flow's extraction of lp-route-4.
+
+.. table:: Clock insertion delay of release 1.2 in ns (lp-route-4)
+
+   ================== ======= ======================== ========================
+   Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
+   ================== ======= ======================== ========================
+   clk registers      5017    2.182 / 2.270 / 2.455    0.886 / 0.926 / 0.996
+   clk SRAM pins      7       1.734 / 1.810 / 1.951    0.709 / 0.743 / 0.796
+   clk gates          87      1.129 / 1.466 / 1.799    0.463 / 0.593 / 0.728
+   axi_clk registers  102     2.247 / 2.269 / 2.292    0.961 / 0.969 / 0.977
+   ================== ======= ======================== ========================
+
+The ``clk`` registers arrive 0.114 ns earlier on the mean at the slow corner
+than in release 1.0 (2.384 ns on route-13), and the port budgets count from
+the mean arrival as before.
+
+The worst slacks of lp-signoff-1 are setup +0.097 ns at the slow corner, on
+a path from the register block's response register (``clk``) into the AXI
+front end (``axi_clk``), and hold +0.035 ns at the fast corner, against
+release 1.0's +0.333 ns and +0.044 ns.

@@ -87,6 +87,28 @@ were made in the work tree with the grade patches named in their record
    g133-2        9caaa79   sign-off     +0.319 (4) 0.000 (4) +0.040    0          0 (6)     1.241 (7)
    ============= ========= ============ ========== ========= ========= ========== ========= ============
 
+The runs of release 1.2 are listed below in the same form, at 8.333 ns,
+with the power of sign-off's power check on the workload run. They were made
+with ``make lp-gds`` in build folders of their own from the commit named;
+lp-route-3 started from the placement of lp-route-2 and lp-route-4 from the
+global route of lp-route-3, as their records say.
+
+.. table:: Runs of release 1.2
+
+   ============= ========= ============ ========== ========= ========= ========== ========= ==========
+   Run           Commit    Stage        WNS (ns)   TNS (ns)  Hold (ns) Overflow   DRC       Power (mW)
+   ============= ========= ============ ========== ========= ========= ========== ========= ==========
+   lp-route-1    99cbd48   finish (GDS) +0.415 (8) 0.000 (8) +0.055(8) 0          0 (2)     58.96 (10)
+   lp-route-2    56ed7d9   finish (GDS) +0.392 (8) 0.000 (8) +0.055(8) 0          0 (2)     51.18 (10)
+   lp-route-3    dfc1e95   finish (GDS) +0.098 (8) 0.000 (8) +0.057(8) 0          0 (2)     49.55 (10)
+   lp-route-4    1ca6b2e   finish (GDS) +0.097 (8) 0.000 (8) +0.035(8) 0          0 (2)     49.56 (10)
+   ============= ========= ============ ========== ========= ========= ========== ========= ==========
+
+Note (10): sign-off's power check on the routed database, with the groups
+power, ir, corners, parasitics, slack, clocks, electrical and frozen run on
+lp-route-1 to lp-route-3 and a full sign-off run on lp-route-4
+(``lp-3.rst``).
+
 Note (1): at global route after the flow's repair, with estimated parasitics.
 
 Note (2): the detailed router's own count (DRT-0199). Neither sign-off DRC nor
@@ -166,6 +188,13 @@ recorded in ``release-1.0-odb.sha256``, the release 1.1 ECO on it and the
 grade. ``grade-3.rst`` records it too, with ``grade-3.png`` the picture of
 g133-route-8 and ``grade-3-stall-paths.txt`` an excerpt of its stall path
 report; ``signoff.csv`` holds the figures of signoff-10, eco1-9 and g133-2.
+
+``power-1.rst`` is the power breakdown of release 1.1 (eco1-9) that set the
+order of release 1.2's work. ``lp-1.rst`` records the tree trials lp-cts-1
+to lp-cts-7 and lp-route-1, ``lp-2.rst`` lp-route-2 and the causes of its
+late gates, ``lp-3.rst`` lp-route-3, lp-route-4 and their checks, with
+``lp-3.png`` the picture of lp-route-4, and ``mutants-3.rst`` the mutants on
+release 1.2's RTL.
 
 ``release-2.0-odb.sha256`` holds the SHA-256 of the grade's ``6_final.odb``
 from rebuild-9 (g133-route-8, built at 7 threads on 9caaa79), recorded before

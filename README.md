@@ -42,17 +42,20 @@ signoff/ijssel_hlr_133.toml --release` on the same build (release-4) gave
 `SIGNOFF PASS ijssel_hlr_133: 32 passed`.
 
 Release 1.2, the same block at 120 MHz for less power (section Release 1.2
-below), is **not yet signed off**. Its patches are in `lp/` and its
-configuration is `signoff/ijssel_hlr_lp.toml`. Development runs of its flow
-met the power goal: lp-route-3 (commit dfc1e95) gave 49.55 mW on the
-workload run against the goal of 60 mW and release 1.1's 78.5 mW, and eight
-sign-off groups passed on it (power, ir, corners, parasitics, slack, clocks,
-electrical and frozen). Still open: its clock report missed the clock plan
-on one SRAM clock pin (0.639 ns early against 0.3 to 0.6 ns), which the ECO
-of commit 1ca6b2e addresses, and `make signoff` of all four releases from a
-clean checkout, with the full sign-off of release 1.2 and its project
-checks, has not been run. Releases 1.0, 1.1 and 2.0 stay signed off as
-above; release 2.0's database SHA-256 from rebuild-9 is now recorded in
+below), is **not yet signed off**: its release run, `make signoff` on a
+clean checkout building and signing off all four releases, has not been
+made. Its patches are in `lp/` and its configuration is
+`signoff/ijssel_hlr_lp.toml`. On lp-route-4, a development build of the
+patches of commit 1ca6b2e, the full sign-off (lp-signoff-1, with paths to
+that build) passed every group but two that belong to the development copy
+(`faults`, whose patches named that copy's absolute paths and which passed
+4 of 4 with the committed configuration, and `record`), at 49.56 mW on the
+workload run against the goal of 60 mW and release 1.1's 78.5 mW. Every
+project check passed on that database and failed on its bad input. Still
+open: the release run, its `--release` run, and the delay chains that the
+ECO after routing adds to the tree (1,175 cells, 3.99 mW), which the plan
+wanted few of. Releases 1.0, 1.1 and 2.0 stay signed off as above; release
+2.0's database SHA-256 from rebuild-9 is now recorded in
 `runs/release-2.0-odb.sha256`, and `make signoff` checks it.
 
 ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
@@ -286,24 +289,28 @@ the routed database of each run at the typical corner on the workload run.
 | lp-route-1 | 99cbd48 | tree sizing | 17.15 | 27.20 | 7.90 | 6.71 | 58.96 |
 | lp-route-2 | 56ed7d9 | and clock enables | 17.21 | 20.06 | 7.90 | 6.02 | 51.18 |
 | lp-route-3 | dfc1e95 | and late gates, slew repair | 15.60 | 20.01 | 7.90 | 6.04 | 49.55 |
+| lp-route-4 | 1ca6b2e | and SRAM clock chains | 15.61 | 20.01 | 7.90 | 6.05 | 49.56 |
 
-The targets and the results so far are listed below. The figures come from
-development runs in their own build folders, not from a release run: `make
-signoff` on a clean checkout, which builds all four releases and runs the
-full sign-off of release 1.2 (with DRC, LVS, equivalence, gate simulation
-and its planted faults) and its project checks, has not been run yet.
+The targets and the results so far are listed below. They come from
+lp-route-4 and its sign-off lp-signoff-1 (`runs/lp-3.rst`), a development
+build in its own folder, not from the release run.
 
 | Target | Release 1.2 | Measured | Source |
 |---|---|---|---|
-| Power on the workload run | at most 60 mW | 49.55 mW | lp-route-3, sign-off `power` |
-| Core clock, setup at slow corner | 8.333 ns | +0.098 ns worst slack (a `clk` to `axi_clk` path) | lp-route-3, sign-off `slack` |
-| Hold at fast corner | met | +0.057 ns | lp-route-3, sign-off `slack` |
-| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed | lp-route-3 |
-| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL; faults not yet run | CI step `signoff_lp` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | passed, 28 of 30 and 15 of 20 | CI step `signoff_lp` |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.275 ns (slow), 0.111 ns (fast); one SRAM pin 0.639 ns early (miss); `axi_clk` within 0.043 ns; slew 99.4 ps | lp-route-3, `make clock-report` in its copy, sign-off `clocks` |
-| Static IR drop | 3% per rail | 0.32% | lp-route-3, sign-off `ir` |
-| Stall paths, utilization, scan shift, reset check, supply pins | as release 1.0 | not yet run on a release 1.2 database | |
+| Power on the workload run | at most 60 mW | 49.56 mW | lp-signoff-1 |
+| Core clock, setup at slow corner | 8.333 ns | +0.097 ns worst slack (a `clk` to `axi_clk` path) | lp-signoff-1 |
+| Hold at fast corner | met | +0.035 ns worst slack | lp-signoff-1 |
+| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | lp-signoff-1 |
+| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL, gate simulation 24 of 24, RTL against netlist proved but for 3 of 16,720 points (random cycles), 4 of 4 faults caught | lp-signoff-1, `--only faults` |
+| Throughput, latency | 1 pixel per cycle, 22 cycles | 1.0, 22 | lp-signoff-1 |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed | lp-signoff-1 |
+| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS shapes, equal | lp-route-4, `make lp-supply-pins` |
+| Starting utilization | at most 56% | 53.01% | lp-route-4, `make lp-utilization` |
+| Cells, die area, layers, DRC, LVS | at most 60,000; at most 2,040,000 um2; Metal1 to Metal5; clean | 45,472 after synthesis; 2,034,719 um2; DRC and LVS passed | lp-signoff-1 |
+| Static IR drop | 3% per rail | 0.32% (VDD), 0.30% (VSS) | lp-signoff-1 |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.272 ns (slow) and 0.110 ns (fast); SRAM pins 0.319 to 0.536 ns early; `axi_clk` within 0.043 ns; clock-pin slew 99.4 ps at typical | lp-route-4, `make lp-clock-report`; lp-signoff-1 |
+| Stall paths | met at both corners, every clock gate enable included | 516 endpoints (73 gate enables), worst setup +2.179 ns, worst hold +0.126 ns | lp-route-4, `make lp-stall-paths` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.99% lines, 95.95% branches; 28 of 30, 15 of 20 | lp-signoff-1, `runs/mutants-3.rst` |
 
 `scripts/power_breakdown.py` writes the breakdown tables of a sign-off power
 run from its instance table, and `scripts/power_estimate.tcl` estimates the
