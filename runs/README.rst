@@ -102,12 +102,14 @@ global route of lp-route-3, as their records say.
    lp-route-2    56ed7d9   finish (GDS) +0.392 (8) 0.000 (8) +0.055(8) 0          0 (2)     51.18 (10)
    lp-route-3    dfc1e95   finish (GDS) +0.098 (8) 0.000 (8) +0.057(8) 0          0 (2)     49.55 (10)
    lp-route-4    1ca6b2e   finish (GDS) +0.097 (8) 0.000 (8) +0.035(8) 0          0 (2)     49.56 (10)
+   lp-route-5    bbfa37a   finish (GDS) +0.097 (8) 0.000 (8) +0.035(8) 0          0 (2)     49.56 (10)
    ============= ========= ============ ========== ========= ========= ========== ========= ==========
 
 Note (10): sign-off's power check on the routed database, with the groups
 power, ir, corners, parasitics, slack, clocks, electrical and frozen run on
 lp-route-1 to lp-route-3 and a full sign-off run on lp-route-4
-(``lp-3.rst``).
+(``lp-3.rst``). lp-route-5 rebuilt lp-route-4's database byte for byte from
+synthesis.
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
 

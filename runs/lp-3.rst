@@ -142,3 +142,14 @@ largest part after the upper tree. The registers lost 7.6 mW to the clock
 enables, against 6.6 to 7.0 mW in the plan's estimate for the register clock
 pins and the knee unit's pass datapath together; the knee's gates opened in
 only 156 of the run's 61,971 cycles.
+
+4. lp-route-5
+=============
+
+lp-route-5 is ``make lp-gds`` at 8 threads in an empty ``build/lp`` of the
+work tree at commit bbfa37a, whose patches are those of lp-route-4, from
+synthesis on, as the release run will build it. Its placement and tree
+databases equal lp-route-3's, and its ``6_final.odb`` is byte-identical to
+lp-route-4's (SHA-256 beginning b98fcc55e4e6baff), so the sign-off and
+checks of lp-route-4 above hold for it. It took 53 minutes.
+

@@ -51,7 +51,9 @@ that build) passed every group but two that belong to the development copy
 (`faults`, whose patches named that copy's absolute paths and which passed
 4 of 4 with the committed configuration, and `record`), at 49.56 mW on the
 workload run against the goal of 60 mW and release 1.1's 78.5 mW. Every
-project check passed on that database and failed on its bad input. Still
+project check passed on that database and failed on its bad input.
+lp-route-5, `make lp-gds` at 8 threads in an empty build folder at commit
+bbfa37a, rebuilt lp-route-4's `6_final.odb` byte for byte. Still
 open: the release run, its `--release` run, and the delay chains that the
 ECO after routing adds to the tree (1,175 cells, 3.99 mW), which the plan
 wanted few of. Releases 1.0, 1.1 and 2.0 stay signed off as above; release
@@ -331,10 +333,10 @@ failing on its bad input). For the 7.5 ns grade and for release 1.2 it runs the
 same sign-off groups on `signoff/ijssel_hlr_133.toml` and
 `signoff/ijssel_hlr_lp.toml`, each copy's flow through global placement
 (beside the release's steps), `signoff run --early` on it, and the floorplan
-check with the 56% ceiling and its bad inputs. A dry run on a clean clone of commit 1e9b2cd with an empty `HOME`
-passed all 15 steps in 24.5 minutes at 4 threads, on a machine that was
-running two flows at the same time; it has not been timed on an idle
-machine.
+check with the 56% ceiling and its bad inputs. A dry run of `.ci/run` on a clean clone of commit dfc1e95 with an empty
+`HOME` passed all 20 steps in about 33 minutes, with `FLOW_CORES=3`,
+`GRADE_CORES=2` and `LP_CORES=2` beside a flow at 8 threads; it has not been
+timed on an idle machine, and the last landing's CI took 824 s.
 
 | Command | What it does |
 |---|---|
