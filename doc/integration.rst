@@ -593,11 +593,11 @@ and check of it is made in that copy.
 
 The power on the bench's workload run at the typical corner is compared
 below with release 1.0's (section 9). The release 1.2 figures come from
-sign-off's power and drop checks on lp-route-4 (lp-signoff-1), a development
-build of the release's patches; the release run of release 1.2 has not been
-made yet.
+sign-off's power and drop checks in lp-signoff-2, the sign-off of release
+1.2 in its release run rebuild-10 (commit 9e2016c), whose database is
+byte-identical to that of the development build lp-route-4 (lp-signoff-1).
 
-.. table:: Power and static drop, release 1.0 (signoff-6) and release 1.2 (lp-signoff-1)
+.. table:: Power and static drop, release 1.0 (signoff-6) and release 1.2 (lp-signoff-2)
 
    ========================== ================= =================
    Figure                     Release 1.0       Release 1.2
@@ -623,9 +623,10 @@ The clock trees follow section 5, with the buffers sized to their loads
 (sg13g2_buf_8 above the leaves, sg13g2_buf_2 to sg13g2_buf_16 at the
 leaves), the pipeline gates enabled by the valid bits and ten further gates
 in the knee unit. The arrivals are listed below, from the clock report on
-the flow's extraction of lp-route-4.
+the flow's extraction of lp-route-6 in rebuild-10 (equal to that of
+lp-route-4).
 
-.. table:: Clock insertion delay of release 1.2 in ns (lp-route-4)
+.. table:: Clock insertion delay of release 1.2 in ns (lp-route-6)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
@@ -640,7 +641,7 @@ The ``clk`` registers arrive 0.114 ns earlier on the mean at the slow corner
 than in release 1.0 (2.384 ns on route-13), and the port budgets count from
 the mean arrival as before.
 
-The worst slacks of lp-signoff-1 are setup +0.097 ns at the slow corner, on
+The worst slacks of lp-signoff-2 are setup +0.097 ns at the slow corner, on
 a path from the register block's response register (``clk``) into the AXI
 front end (``axi_clk``), and hold +0.035 ns at the fast corner, against
 release 1.0's +0.333 ns and +0.044 ns.

@@ -58,6 +58,9 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-13   9caaa79   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.050
    signoff-10 9caaa79   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    eco1-9     9caaa79   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   route-14   9e2016c   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.050
+   signoff-11 9e2016c   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   eco1-10    9e2016c   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same
@@ -85,6 +88,8 @@ were made in the work tree with the grade patches named in their record
    g133-route-7  9caaa79   finish (GDS) +0.319 (8) 0.000 (8) +0.040(8) 0          0 (2)     1.077
    g133-route-8  9caaa79   finish (GDS) +0.319 (8) 0.000 (8) +0.040(8) 0          0 (2)     1.077
    g133-2        9caaa79   sign-off     +0.319 (4) 0.000 (4) +0.040    0          0 (6)     1.241 (7)
+   g133-route-9  9e2016c   finish (GDS) +0.319 (8) 0.000 (8) +0.040(8) 0          0 (2)     1.077
+   g133-3        9e2016c   sign-off     +0.319 (4) 0.000 (4) +0.040    0          0 (6)     1.241 (7)
    ============= ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 1.2 are listed below in the same form, at 8.333 ns,
@@ -103,13 +108,16 @@ global route of lp-route-3, as their records say.
    lp-route-3    dfc1e95   finish (GDS) +0.098 (8) 0.000 (8) +0.057(8) 0          0 (2)     49.55 (10)
    lp-route-4    1ca6b2e   finish (GDS) +0.097 (8) 0.000 (8) +0.035(8) 0          0 (2)     49.56 (10)
    lp-route-5    bbfa37a   finish (GDS) +0.097 (8) 0.000 (8) +0.035(8) 0          0 (2)     49.56 (10)
+   lp-route-6    9e2016c   finish (GDS) +0.097 (8) 0.000 (8) +0.035(8) 0          0 (2)     49.56 (10)
+   lp-signoff-2  9e2016c   sign-off     +0.097 (4) 0.000 (4) +0.035    0          0 (6)     49.56
    ============= ========= ============ ========== ========= ========= ========== ========= ==========
 
 Note (10): sign-off's power check on the routed database, with the groups
 power, ir, corners, parasitics, slack, clocks, electrical and frozen run on
 lp-route-1 to lp-route-3 and a full sign-off run on lp-route-4
 (``lp-3.rst``). lp-route-5 rebuilt lp-route-4's database byte for byte from
-synthesis.
+synthesis, and so did lp-route-6 in the release run rebuild-10, whose full
+sign-off is lp-signoff-2 (``lp-4.rst``).
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
 
@@ -189,7 +197,8 @@ clean checkout of 9caaa79, which built release 1.0 again to the database
 recorded in ``release-1.0-odb.sha256``, the release 1.1 ECO on it and the
 grade. ``grade-3.rst`` records it too, with ``grade-3.png`` the picture of
 g133-route-8 and ``grade-3-stall-paths.txt`` an excerpt of its stall path
-report; ``signoff.csv`` holds the figures of signoff-10, eco1-9 and g133-2.
+report; ``signoff.csv`` held the figures of signoff-10, eco1-9 and g133-2
+until rebuild-10.
 
 ``power-1.rst`` is the power breakdown of release 1.1 (eco1-9) that set the
 order of release 1.2's work. ``lp-1.rst`` records the tree trials lp-cts-1
@@ -197,6 +206,15 @@ to lp-cts-7 and lp-route-1, ``lp-2.rst`` lp-route-2 and the causes of its
 late gates, ``lp-3.rst`` lp-route-3, lp-route-4 and their checks, with
 ``lp-3.png`` the picture of lp-route-4, and ``mutants-3.rst`` the mutants on
 release 1.2's RTL.
+
+route-14, signoff-11, eco1-10, g133-route-9, g133-3, lp-route-6 and
+lp-signoff-2 come from rebuild-10, ``make signoff`` on a clean checkout of
+9e2016c, which built releases 1.0 and 2.0 again to their recorded
+databases, the release 1.1 ECO and release 1.2, and signed off all four;
+``lp-4.rst`` records it and release-5, the ``--release`` run of release
+1.2, with ``lp-4-stall-paths.txt`` an excerpt of release 1.2's stall path
+report. ``signoff.csv`` holds the figures of rebuild-10's four sign-off
+runs; those of the first three equal rebuild-9's.
 
 ``release-2.0-odb.sha256`` holds the SHA-256 of the grade's ``6_final.odb``
 from rebuild-9 (g133-route-8, built at 7 threads on 9caaa79), recorded before

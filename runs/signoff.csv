@@ -59,3 +59,23 @@ ijssel_hlr_eco1,setup_slack_ns,0.332487
 ijssel_hlr_eco1,synth_cells,45639
 ijssel_hlr_eco1,timed_endpoints,26037
 ijssel_hlr_eco1,wire_length_um,2.27837e+06
+ijssel_hlr_lp,bench_bisection_steps,6
+ijssel_hlr_lp,bench_cycles,61971
+ijssel_hlr_lp,bench_frames_end_ns,515875
+ijssel_hlr_lp,bench_frames_start_ns,120618
+ijssel_hlr_lp,bench_latency_cycles,22
+ijssel_hlr_lp,bench_pixels_per_cycle,1
+ijssel_hlr_lp,cell_area_um2,729171
+ijssel_hlr_lp,core_area_um2,1.9864e+06
+ijssel_hlr_lp,die_area_um2,2.03472e+06
+ijssel_hlr_lp,excepted_endpoints,10
+ijssel_hlr_lp,exceptions,10
+ijssel_hlr_lp,hold_slack_ns,0.034893
+ijssel_hlr_lp,latency_margin_cycles,6
+ijssel_hlr_lp,max_delays_ns,24.999
+ijssel_hlr_lp,period_ns,8.333
+ijssel_hlr_lp,power_mw,49.5601
+ijssel_hlr_lp,setup_slack_ns,0.09747
+ijssel_hlr_lp,synth_cells,45472
+ijssel_hlr_lp,timed_endpoints,26055
+ijssel_hlr_lp,wire_length_um,2.31384e+06

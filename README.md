@@ -18,7 +18,7 @@ sides.
 
 ## Status
 
-The design is **signed off** in three releases. Release 1.0 (commit 616e9f4)
+The design is **signed off** in four releases. Release 1.0 (commit 616e9f4)
 is the design built from the committed RTL. `make signoff` on a clean
 checkout of it (run route-9, sign-off run signoff-6) built every stage to
 GDS and the hand-off views and gave `SIGNOFF PASS ijssel_hlr: 29 passed`,
@@ -42,23 +42,25 @@ signoff/ijssel_hlr_133.toml --release` on the same build (release-4) gave
 `SIGNOFF PASS ijssel_hlr_133: 32 passed`.
 
 Release 1.2, the same block at 120 MHz for less power (section Release 1.2
-below), is **not yet signed off**: its release run, `make signoff` on a
-clean checkout building and signing off all four releases, has not been
-made. Its patches are in `lp/` and its configuration is
-`signoff/ijssel_hlr_lp.toml`. On lp-route-4, a development build of the
-patches of commit 1ca6b2e, the full sign-off (lp-signoff-1, with paths to
-that build) passed every group but two that belong to the development copy
-(`faults`, whose patches named that copy's absolute paths and which passed
-4 of 4 with the committed configuration, and `record`), at 49.56 mW on the
-workload run against the goal of 60 mW and release 1.1's 78.5 mW. Every
-project check passed on that database and failed on its bad input.
-lp-route-5, `make lp-gds` at 8 threads in an empty build folder at commit
-bbfa37a, rebuilt lp-route-4's `6_final.odb` byte for byte. Still
-open: the release run, its `--release` run, and the delay chains that the
-ECO after routing adds to the tree (1,175 cells, 3.99 mW), which the plan
-wanted few of. Releases 1.0, 1.1 and 2.0 stay signed off as above; release
-2.0's database SHA-256 from rebuild-9 is now recorded in
-`runs/release-2.0-odb.sha256`, and `make signoff` checks it.
+below), is **signed off** at commit 9e2016c. `make signoff` on a clean
+checkout of it (rebuild-10, `runs/lp-4.rst`) built all four releases and
+gave `SIGNOFF PASS ijssel_hlr: 28 passed` (signoff-11), `SIGNOFF PASS
+ijssel_hlr_eco1: 30 passed` (eco1-10), `SIGNOFF PASS ijssel_hlr_133: 30
+passed` (g133-3) and `SIGNOFF PASS ijssel_hlr_lp: 30 passed`
+(lp-signoff-2, 49.56 mW on the workload run against the goal of 60 mW and
+release 1.1's 78.5 mW, setup +0.097 ns, hold +0.035 ns). The release 1.0
+and 2.0 databases matched their recorded SHA-256, release 1.2's equalled
+lp-route-4's, every project check passed on all four databases and failed
+on its bad input, and `signoff/pending` is empty. The run took 3 hours 6
+minutes. In all four runs `lock` was not applicable, because the clone
+stood outside the work area that holds the locked copy, so the first three
+count one passed group fewer than in rebuild-9; `signoff lock` in the clone
+afterwards gave `LOCK PASS`. `signoff run signoff/ijssel_hlr_lp.toml
+--release` on the same build (release-5) gave `SIGNOFF PASS ijssel_hlr_lp:
+32 passed`, its `lock` group included. Still open in release 1.2, and
+listed as weaknesses: the delay chains that the ECO after routing adds to
+the tree (1,175 cells, 3.99 mW), which the plan wanted few of; the small
+setup and hold margins; and no bench frame with `CTRL.PASS_EN` clear.
 
 ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
 flat timing across levels is run, and sign-off's `levels` check has nothing
@@ -292,27 +294,37 @@ the routed database of each run at the typical corner on the workload run.
 | lp-route-2 | 56ed7d9 | and clock enables | 17.21 | 20.06 | 7.90 | 6.02 | 51.18 |
 | lp-route-3 | dfc1e95 | and late gates, slew repair | 15.60 | 20.01 | 7.90 | 6.04 | 49.55 |
 | lp-route-4 | 1ca6b2e | and SRAM clock chains | 15.61 | 20.01 | 7.90 | 6.05 | 49.56 |
+| lp-route-6 (release run) | 9e2016c | the same, rebuilt from a clean checkout | 15.61 | 20.01 | 7.90 | 6.04 | 49.56 |
 
-The targets and the results so far are listed below. They come from
-lp-route-4 and its sign-off lp-signoff-1 (`runs/lp-3.rst`), a development
-build in its own folder, not from the release run.
+![Routed layout of release 1.2, run lp-route-4](runs/lp-3.png)
+
+The picture shows lp-route-4, whose `6_final.odb` is byte-identical to that
+of the release run's lp-route-6, drawn as the picture at the top.
+
+The targets and the results are listed below. They come from the release
+run rebuild-10 on commit 9e2016c (`runs/lp-4.rst`): its release 1.2 build
+lp-route-6, its sign-off lp-signoff-2, its project checks, and release-5,
+`signoff run signoff/ijssel_hlr_lp.toml --release` on the same build. Each
+figure equals that of lp-signoff-1 on lp-route-4 (`runs/lp-3.rst`), whose
+database is the same byte for byte.
 
 | Target | Release 1.2 | Measured | Source |
 |---|---|---|---|
-| Power on the workload run | at most 60 mW | 49.56 mW | lp-signoff-1 |
-| Core clock, setup at slow corner | 8.333 ns | +0.097 ns worst slack (a `clk` to `axi_clk` path) | lp-signoff-1 |
-| Hold at fast corner | met | +0.035 ns worst slack | lp-signoff-1 |
-| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | lp-signoff-1 |
-| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL, gate simulation 24 of 24, RTL against netlist proved but for 3 of 16,720 points (random cycles), 4 of 4 faults caught | lp-signoff-1, `--only faults` |
-| Throughput, latency | 1 pixel per cycle, 22 cycles | 1.0, 22 | lp-signoff-1 |
-| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed | lp-signoff-1 |
-| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS shapes, equal | lp-route-4, `make lp-supply-pins` |
-| Starting utilization | at most 56% | 53.01% | lp-route-4, `make lp-utilization` |
-| Cells, die area, layers, DRC, LVS | at most 60,000; at most 2,040,000 um2; Metal1 to Metal5; clean | 45,472 after synthesis; 2,034,719 um2; DRC and LVS passed | lp-signoff-1 |
-| Static IR drop | 3% per rail | 0.32% (VDD), 0.30% (VSS) | lp-signoff-1 |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.272 ns (slow) and 0.110 ns (fast); SRAM pins 0.319 to 0.536 ns early; `axi_clk` within 0.043 ns; clock-pin slew 99.4 ps at typical | lp-route-4, `make lp-clock-report`; lp-signoff-1 |
-| Stall paths | met at both corners, every clock gate enable included | 516 endpoints (73 gate enables), worst setup +2.179 ns, worst hold +0.126 ns | lp-route-4, `make lp-stall-paths` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.99% lines, 95.95% branches; 28 of 30, 15 of 20 | lp-signoff-1, `runs/mutants-3.rst` |
+| Sign-off | `SIGNOFF PASS` on `ijssel_hlr_lp`, and under `--release` | `SIGNOFF PASS ijssel_hlr_lp: 30 passed`; `--release`: 32 passed | lp-signoff-2, release-5 |
+| Power on the workload run | at most 60 mW | 49.56 mW | lp-signoff-2 |
+| Core clock, setup at slow corner | 8.333 ns | +0.097 ns worst slack (a `clk` to `axi_clk` path) | lp-signoff-2 |
+| Hold at fast corner | met | +0.035 ns worst slack | lp-signoff-2 |
+| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | lp-signoff-2 |
+| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL, gate simulation 24 of 24, RTL against netlist proved but for 3 of 16,720 points (random cycles), 4 of 4 faults caught | lp-signoff-2 |
+| Throughput, latency | 1 pixel per cycle, 22 cycles | 1.0, 22 | lp-signoff-2 |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed | lp-signoff-2 |
+| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS shapes, equal | rebuild-10, `make lp-supply-pins` |
+| Starting utilization | at most 56% | 53.01% | rebuild-10, `make lp-utilization` |
+| Cells, die area, layers, DRC, LVS | at most 60,000; at most 2,040,000 um2; Metal1 to Metal5; clean | 45,472 after synthesis; 2,034,719 um2; DRC and LVS passed | lp-signoff-2 |
+| Static IR drop | 3% per rail | 0.32% (VDD), 0.30% (VSS) | lp-signoff-2 |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.272 ns (slow) and 0.110 ns (fast); SRAM pins 0.319 to 0.536 ns early; `axi_clk` within 0.043 ns; clock-pin slew 99.4 ps at typical | rebuild-10, `make lp-clock-report`; slew from lp-signoff-2 |
+| Stall paths | met at both corners, every clock gate enable included | 516 endpoints (73 gate enables), worst setup +2.179 ns, worst hold +0.126 ns | rebuild-10, `make lp-stall-paths` (`runs/lp-4-stall-paths.txt`) |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.99% lines, 95.95% branches; 28 of 30, 15 of 20 | lp-signoff-2; survivors in `runs/mutants-3.rst` |
 
 `scripts/power_breakdown.py` writes the breakdown tables of a sign-off power
 run from its instance table, and `scripts/power_estimate.tcl` estimates the
@@ -345,7 +357,7 @@ timed on an idle machine, and the last landing's CI took 824 s.
 | `make cases` | Regenerates `tests/cases/` from `model/make_cases.py` |
 | `make global_place` | Synthesis, floorplan, scan replacement, power grid, pins and global placement |
 | `make gds` | The whole flow to GDS, with the timing ECO after detailed routing and the final timing of both modes at the sign-off corners (`make corners`) |
-| `make signoff` | Release 1.0 from the checkout to GDS (its `6_final.odb` checked against `runs/release-1.0-odb.sha256`), the release 1.1 ECO on it, the 7.5 ns grade in its copy beside them (its `6_final.odb` checked against `runs/release-2.0-odb.sha256`), release 1.2 in its copy once the release flow has ended, the hand-off views of all four, the four sign-off runs and every project check on the four databases with its bad input; summary in `build/signoff/summary.txt` (`FLOW_CORES` 8, `GRADE_CORES` 7 and `LP_CORES` 8; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Release 1.0 from the checkout to GDS (its `6_final.odb` checked against `runs/release-1.0-odb.sha256`), the release 1.1 ECO on it, the 7.5 ns grade in its copy beside them (its `6_final.odb` checked against `runs/release-2.0-odb.sha256`), release 1.2 in its copy once the release flow has ended, the hand-off views of all four, the four sign-off runs and every project check on the four databases with its bad input; summary in `build/signoff/summary.txt` (`FLOW_CORES` 8, `GRADE_CORES` 7 and `LP_CORES` 8; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); 3 hours 6 minutes on a 15-core, 47 GB machine in rebuild-10 |
 | `make grade-gds`, `make grade-handoff` | Release 2.0: the copy in `build/g133/src` and its flow to GDS, and its views in `build/g133/handoff`; `make grade-place` stops after global placement, and `make grade-*` runs each project check in the copy |
 | `make lp-gds`, `make lp-handoff` | Release 1.2: the copy in `build/lp/src` and its flow to GDS, and its views in `build/lp/handoff`; `make lp-place` stops after global placement, and `make lp-*` runs each project check in the copy |
 | `make handoff` | GDS, abstract LEF, netlist, Liberty at slow, typical and fast, SPEF at maximum, nominal and minimum RC and SDC by mode into `build/handoff`, each checked and loaded once as an integrator would |
