@@ -345,10 +345,10 @@ failing on its bad input). For the 7.5 ns grade and for release 1.2 it runs the
 same sign-off groups on `signoff/ijssel_hlr_133.toml` and
 `signoff/ijssel_hlr_lp.toml`, each copy's flow through global placement
 (beside the release's steps), `signoff run --early` on it, and the floorplan
-check with the 56% ceiling and its bad inputs. A dry run of `.ci/run` on a clean clone of commit dfc1e95 with an empty
-`HOME` passed all 20 steps in about 33 minutes, with `FLOW_CORES=3`,
-`GRADE_CORES=2` and `LP_CORES=2` beside a flow at 8 threads; it has not been
-timed on an idle machine, and the last landing's CI took 824 s.
+check with the 56% ceiling and its bad inputs. `.ci/run` on a clean clone of
+commit 9e2016c with an empty `HOME`, on an idle 15-core machine at the
+default thread counts, passed all 20 steps in 921 s (15 minutes); CI's own
+run of the same commit took 1,446 s.
 
 | Command | What it does |
 |---|---|
