@@ -55,7 +55,7 @@ SHA-256 (``release-1.0-odb.sha256``, ``release-2.0-odb.sha256``): both
 matched. lp-route-6's ``6_final.odb`` has the SHA-256
 b98fcc55e4e6baff45bbcc4f106a97707ab350082c3795e08373c6fe2c2707db, that of
 lp-route-4 and lp-route-5, so the records of those runs (``lp-3.rst``)
-describe this database too. Its flow took 4,424 s here, beside two sign-off
+describe this database too. Its flow took 4,424 s here, beside the other sign-off
 runs, against 53 minutes alone (lp-route-5).
 
 Two groups were not applicable in each run for reasons of the run's
