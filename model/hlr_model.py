@@ -269,7 +269,7 @@ def knee_word(yo, mo, yp, mp, ratio, minimum, blend, smooth, state, load):
     else:
         new_state = sat(state + rnd(((target << 16) - state) * smooth, 16), 0, U32_MAX)
     knee = sat(rnd(new_state, 16), 0, U16_MAX)
-    ceiling = min(U16_MAX, yb + (mb >> 1))
+    ceiling = min(U16_MAX, yb + rnd(mb, 1))
     headroom = ceiling - knee
     gain = gain_of(headroom)
     details = {"yo": yo, "mo": mo, "yp": yp, "mp": mp, "yb": yb, "mb": mb,

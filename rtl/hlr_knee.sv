@@ -389,7 +389,8 @@ module hlr_knee (
   assign state_old       = table_read_data[31:0];
   assign product_rounded = product_high[15:0] + 16'(product_low[15]);
   assign blend_m         = own_m + product_rounded;
-  assign headroom_sum    = 17'(blend_y) + 17'(blend_m >> 1);
+  // Yb + rnd(Mb, 1) as (2 Yb + 1 + Mb) / 2, one 18-bit sum
+  assign headroom_sum    = 17'((18'({blend_y, 1'b1}) + 18'(blend_m)) >> 1);
 
   // Multiplier operands by step. Steps 1, 6, 11 and 17 start a product
   // that is ready five cycles later.

@@ -4,7 +4,6 @@
 
 module hlr_passthrough (
   input  logic         clk,
-  input  logic         port_rst_n,
 
   input  logic [127:0] fs_in_data,
   input  logic         fs_in_valid,
@@ -27,15 +26,11 @@ module hlr_passthrough (
     fs_out_last <= first_last;
   end
 
-  // Valid stages, cleared at the port reset edge
+  // Valid stages, with no reset: the bus passes in a core reset too, and
+  // both stages refill from fs_in_valid within two edges of the clock
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      first_valid  <= 1'b0;
-      fs_out_valid <= 1'b0;
-    end else begin
-      first_valid  <= fs_in_valid;
-      fs_out_valid <= first_valid;
-    end
+    first_valid  <= fs_in_valid;
+    fs_out_valid <= first_valid;
   end
 
 endmodule

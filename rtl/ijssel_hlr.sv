@@ -517,7 +517,6 @@ module ijssel_hlr (
 
   hlr_passthrough u_passthrough (
     .clk          (clk),
-    .port_rst_n   (core_port_rst_n),
     .fs_in_data   (fs_in_data),
     .fs_in_valid  (fs_in_valid),
     .fs_in_last   (fs_in_last),
