@@ -323,15 +323,18 @@ ijssel-hlr Interface, section 7, give them in full.
    =========== ================= ==================================================
    Reset       Minimum length    Reset of this domain alone
    =========== ================= ==================================================
-   rst_n       8 ``clk`` cycles  ``pix_in_ready``, ``pix_out_valid`` and
-                                 ``fs_out_valid`` are low and pixels in flight are
-                                 dropped. Registers return to their reset values,
-                                 SRAM contents are kept, and an AXI access
-                                 completes with SLVERR while the core is in reset.
+   rst_n       8 ``clk`` cycles  ``pix_in_ready`` and ``pix_out_valid`` are low
+                                 and pixels in flight are dropped. Registers
+                                 return to their reset values, SRAM contents are
+                                 kept, and an AXI access completes with SLVERR
+                                 while the core is in reset.
    axi_rst_n   8 ``axi_clk``     The AXI outputs are cleared and a transaction in
                cycles            flight is dropped without a response. Pixels flow
                                  on with the current settings.
    =========== ================= ==================================================
+
+The frame-store pass-through is not affected by either reset and passes every
+word.
 
 The constraints limit the path from each reset port to the first stage of its
 synchronizer to one period of its clock, and the hold check on that path is

@@ -312,38 +312,37 @@ AXI slave.
      - in
      - 128
      - clk
-     - Passed in reset too
+     - Not affected by either reset
      - Frame-store write data
    * - ``fs_in_valid``
      - in
      - 1
      - clk
-     - Dropped while the core is in reset (section 7.2)
+     - Not affected by either reset
      - Frame-store write valid
    * - ``fs_in_last``
      - in
      - 1
      - clk
-     - Passed in reset too
+     - Not affected by either reset
      - Frame-store write last
    * - ``fs_out_data``
      - out
      - 128
      - clk
-     - No reset. Follows ``fs_in_data`` in reset too.
+     - Not affected by either reset
      - ``fs_in_data`` of edge n, launched at edge n + 2
    * - ``fs_out_valid``
      - out
      - 1
      - clk
-     - Low from the edge at which the core enters reset until two edges
-       after the synchronized release
+     - Not affected by either reset
      - ``fs_in_valid`` of edge n, launched at edge n + 2
    * - ``fs_out_last``
      - out
      - 1
      - clk
-     - No reset. Follows ``fs_in_last`` in reset too.
+     - Not affected by either reset
      - ``fs_in_last`` of edge n, launched at edge n + 2
 
 2.6 Scan
@@ -977,28 +976,24 @@ phase.
      - Behaviour at the ports
    * - From ``rst_n`` falling to the edge at which the core enters reset
      - The ports work as usual. Pixels accepted in this phase are dropped
-       when the core enters reset. Output pixels that transfer and
-       frame-store words that are passed are whole and correct.
+       when the core enters reset. Output pixels that transfer are whole
+       and correct.
    * - Edge at which the core enters reset
      - A pixel that transfers at the input at this edge is dropped, and an
        output pixel that transfers at this edge is whole and correct.
-       ``pix_in_ready``, ``pix_out_valid`` and ``fs_out_valid`` are low after
-       it. Every pixel in the pipeline is dropped, and the last frame-store
-       word passed is the one sampled two edges before.
+       ``pix_in_ready`` and ``pix_out_valid`` are low after it. Every pixel
+       in the pipeline is dropped.
    * - Core in reset
      - Statistics of the current frame are discarded and a running knee
        pass is abandoned. Registers return to their reset values, and curve
-       contents are kept. ``fs_out_data`` and ``fs_out_last`` follow the
-       input. Every AXI access not yet answered completes with SLVERR,
+       contents are kept. The pass-through is not affected and passes every
+       word. Every AXI access not yet answered completes with SLVERR,
        writes nothing and reads zero, and one already presented on the B or
        R channel keeps its response.
    * - Release
      - ``pix_in_ready`` rises no earlier than edge 4 after ``rst_n`` rises. A
        pixel offered in the first cycle after release waits for it and is
-       then accepted as the first pixel of frame 0. ``fs_out_valid`` stays
-       low for two edges after the synchronized release, so frame-store
-       words sampled in the first three edges after ``rst_n`` rises may be
-       dropped, and later ones pass.
+       then accepted as the first pixel of frame 0.
    * - First AXI access after release
      - An access taken in the first cycle after ``rst_n`` rises completes
        with SLVERR or with OKAY, depending on when it reaches the core. An

@@ -111,9 +111,9 @@ crosses from ``clk`` to ``axi_clk`` is held for at least two core cycles.
 Each reset is synchronized in its own clock domain by a two-stage
 synchronizer that synchronizes assertion as well as release. The first
 synchronized stage clears the port handshake registers (``pix_in_ready``,
-``pix_out_valid``, ``fs_out_valid``, the AXI ready and valid outputs) and the
-registers that pass requests and responses between the two clocks. These are
-cleared synchronously. One cycle later a third stage resets the rest of the
+``pix_out_valid``, the AXI ready and valid outputs) and the registers that
+pass requests and responses between the two clocks. These are cleared
+synchronously. One cycle later a third stage resets the rest of the
 domain's logic. A port therefore stops accepting transfers at the same edge at
 which the logic behind it enters reset, and a pixel or request that transfers
 at that edge is dropped. In scan mode (``scan_mode`` = 1) the synchronizers
@@ -127,9 +127,9 @@ reset of one domain alone does.
    =========== ================ ==========================================================
    Reset       Minimum length   Effect
    =========== ================ ==========================================================
-   rst_n       8 clk cycles     ``pix_in_ready``, ``pix_out_valid`` and ``fs_out_valid``
-                                are low from the third rising edge after ``rst_n`` falls
-                                until after release. Pixels in flight are dropped.
+   rst_n       8 clk cycles     ``pix_in_ready`` and ``pix_out_valid`` are low from the
+                                third rising edge after ``rst_n`` falls until after
+                                release. Pixels in flight are dropped.
                                 Statistics of the current frame are discarded, and no
                                 knee pass runs at the end of the first frame after
                                 release. The
@@ -137,15 +137,16 @@ reset of one domain alone does.
                                 Registers return to their reset values. SRAM contents are
                                 kept. An AXI access to any register or curve while the
                                 core is in reset completes with SLVERR, including one in
-                                flight when the reset asserts.
+                                flight when the reset asserts. The pass-through is not
+                                affected.
    axi_rst_n   8 axi_clk cycles The AXI outputs are cleared and any transaction in flight
                                 is dropped without a response. The register block cancels
                                 an access that still waits for its SRAM two core cycles
                                 after the reset asserts, so a curve word holds either
                                 its old or its new value. It ignores the completion of
                                 an access already issued, so no response of an earlier
-                                transaction reaches a later one. Pixels flow on
-                                with the current settings.
+                                transaction reaches a later one. Pixels and the
+                                pass-through flow on with the current settings.
    =========== ================ ==========================================================
 
 After release, ``pix_in_ready`` rises no earlier than the fourth rising edge of
@@ -283,7 +284,7 @@ The gain maps the region's headroom above the knee onto the rolloff curve.
 
 .. code-block:: text
 
-   Pk = min(65535, Yb + (Mb >> 1))                               u16
+   Pk = min(65535, Yb + rnd(Mb, 1))                              u16
    D  = Pk - K
    G  = 65535                                     when D <= 0
    G  = min(65535, floor((2**29 + D) / (2 * D)))  when D > 0      u16, 12 fraction bits
@@ -548,8 +549,8 @@ cycles.
 
 ``fs_out_data``, ``fs_out_valid`` and ``fs_out_last`` equal ``fs_in_data``,
 ``fs_in_valid`` and ``fs_in_last`` two rising edges of ``clk`` earlier. The
-pass-through has no handshake and is never stalled. ``fs_out_valid`` is low
-while the core is in reset and for the first two edges after release.
+pass-through has no handshake and is never stalled, and it is not affected
+by either reset.
 
 10. Floorplan
 =============
