@@ -331,19 +331,19 @@ AXI slave.
      - 128
      - clk
      - Not affected by either reset
-     - ``fs_in_data`` of edge n, launched at edge n + 2
+     - ``fs_in_data`` of edge n, launched at edge n + 1
    * - ``fs_out_valid``
      - out
      - 1
      - clk
      - Not affected by either reset
-     - ``fs_in_valid`` of edge n, launched at edge n + 2
+     - ``fs_in_valid`` of edge n, launched at edge n + 1
    * - ``fs_out_last``
      - out
      - 1
      - clk
      - Not affected by either reset
-     - ``fs_in_last`` of edge n, launched at edge n + 2
+     - ``fs_in_last`` of edge n, launched at edge n + 1
 
 2.6 Scan
 --------
@@ -457,8 +457,9 @@ With ``pix_out_ready`` held high, a pixel accepted at edge e is transferred
 at edge e + 22, which is 16 + ``BISECT_STEPS`` (specification, section 5).
 This latency holds for every pixel, with or without gaps at the input.
 Within a frame the input accepts one pixel per cycle while the output is not
-stalled. Under backpressure the latency grows, and order and values are
-kept.
+stalled. When ``pix_out_ready`` is sampled high at edge e after a stall and
+stays high, ``pix_in_ready`` is high from edge e + 2 at the latest within a
+frame. Under backpressure the latency grows, and order and values are kept.
 
 4.3 End of frame and knee pass
 ------------------------------
@@ -484,9 +485,11 @@ first pixel can transfer. This holds when the skid buffer has room at the end
 of the hold, which is always the case with ``pix_out_ready`` high. A longer
 output stall can keep ``pix_in_ready`` low after the bit is set.
 
-``PASS_BUSY`` falls one ``clk`` edge before ``PASS_DONE`` is set, so one read
-of ``STATUS`` can return both bits low after a pass that ran. Software must
-therefore poll ``PASS_DONE`` to see the end of a pass.
+``PASS_BUSY`` rises after the frame's last statistics are written, 3 to 7
+``clk`` edges after ``FRAME_COUNT`` changes, so a read in between can return
+both bits low. It falls one ``clk`` edge before ``PASS_DONE`` is set, so one
+read of ``STATUS`` can also return both bits low after a pass that ran.
+Software must therefore poll ``PASS_DONE`` to see the end of a pass.
 
 The knee and gain of a pass are used from the first pixel of the next frame.
 Before the first pass after a core reset the upsampler delivers K = 65535
@@ -540,7 +543,8 @@ pixels long. The outcome of each irregular input is listed below.
 leaves the statistics unit, and every frame ended by ``pix_in_eof`` is
 counted, with or without a geometry error. ``STATUS.GEOM_ERR`` is set before
 the first pixel of the next frame is accepted. After a frame with a geometry
-error the content of ``FRAME_SIZE`` is not defined. No input, however
+error too, ``FRAME_SIZE`` holds W and H as learnt from the flags
+(specification, section 8), each saturated at 2047. No input, however
 malformed, stops the block, because the input is held only after an accepted
 ``pix_in_eof``.
 
@@ -558,10 +562,11 @@ address until that transaction's response has transferred.
 
 The write address and the write data may arrive in either order or
 together, and the slave may raise ``s_axi_awready`` and ``s_axi_wready`` in
-either order. When the write address, the write data and a read address are
-all valid at one edge, the write is taken first and the read follows after
-the write's response. When a read address meets only one of the write
-address and the write data, the order is free.
+either order. Once idle, the slave takes the next transaction at the first
+edge at which a read address is valid or the write address and the write
+data are both valid. It takes the write when both are valid at that edge,
+and otherwise the read. A write address or data that becomes valid later
+waits until the read's response has transferred.
 
 The responses are listed below.
 
@@ -669,7 +674,9 @@ and is cleared by writing 1 to it.
      - PASS_BUSY
      - RO
      - 0
-     - High from the end of a frame whose pass will run until the pass ends
+     - High from the end of a frame whose pass will run until the pass
+       ends. Rises 3 to 7 ``clk`` edges after ``FRAME_COUNT`` changes
+       (section 4.3).
    * -
      -
      - [2]
@@ -857,22 +864,23 @@ resource, including writes made during video.
      - A hold register keeps the pixel's data, so the AXI read never waits
        for the stall to end and the pixel's output is unchanged.
    * - AXI write of a curve word during video
-     - Every pixel read of that curve issued after the write's B response
-       sees the new word, so every pixel accepted after the response uses
-       it. A pixel already in the pipeline uses either the old or the new
-       word.
+     - Every pixel read of that curve issued after the edge at which
+       ``s_axi_bvalid`` rises sees the new word, so every pixel accepted
+       after that edge uses it. A pixel already in the pipeline uses either
+       the old or the new word.
    * - AXI write and a later AXI read of the same address
      - The read returns the written value, because the slave finishes the
        write before it takes the read.
    * - AXI write and AXI read valid at the same edge
-     - The write is taken first when both its address and data are valid
-       (section 5.1). Otherwise the order is free.
+     - The write goes first when its address and data are both valid at
+       the edge at which the idle slave takes a transaction, and the read
+       otherwise (section 5.1).
    * - ``LIMIT_R``, ``LIMIT_G`` or ``LIMIT_B`` write during video
-     - Pixels that enter the bisection after the write completes use the
-       new limits, so every pixel accepted after the B response does. A
-       pixel already in the pipeline may use the old limits, the new ones,
-       or the old ones in some bisection steps and the new ones in the rest,
-       so its codes are not defined.
+     - Pixels that enter the bisection after the edge at which
+       ``s_axi_bvalid`` rises use the new limits, so every pixel accepted
+       after that edge does. A pixel already in the pipeline may use the
+       old limits, the new ones, or the old ones in some bisection steps
+       and the new ones in the rest, so its codes are not defined.
    * - ``KNEE_RATIO``, ``KNEE_MIN``, ``BLEND``, ``SMOOTH`` or ``CTRL`` write
        and a knee pass
      - A pass samples these settings when it starts at the end of its frame
@@ -1057,5 +1065,7 @@ domain is released.
 -------------
 
 With ``scan_mode`` = 1 the synchronizers are bypassed and each reset port
-acts directly on its domain. The edge counts of section 7.1 then do not
-apply.
+acts directly on its domain. A reset port then resets its domain's logic as
+it falls and releases it as it rises, and the port handshake registers clear
+at the first edge of their clock after the fall. The edge counts of section
+7.1 then do not apply.

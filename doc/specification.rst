@@ -437,6 +437,8 @@ and Cg at P2.
 three pixels. ``advance`` is loaded from the registered ready and the buffer
 count, and is high when the buffer will hold at most one pixel after the
 pending push. With ready held high the block passes one pixel per cycle.
+When ``pix_out_ready`` is sampled high at edge e after a stall and stays
+high, ``pix_in_ready`` is high from edge e + 2 at the latest within a frame.
 
 The input keeps a two-entry skid buffer behind its port register, and
 ``pix_in_ready`` is a register output. Within a frame the input accepts one
@@ -467,9 +469,9 @@ port tied off and ``A_DLY`` tied high. Their roles are listed below.
 An AXI access to a curve takes the first cycle in which no pixel reads that
 curve, so pixel reads always win. A pixel read that is stalled keeps its data
 in a hold register, so an AXI read never waits for ``advance``. An AXI write
-that has completed (its B response is sent) is seen by every pixel read of
-that curve issued after it. The knee table and the statistics banks are not
-accessible over AXI.
+of a curve word is seen by every pixel read of that curve issued after the
+edge at which ``s_axi_bvalid`` rises. The knee table and the statistics banks
+are not accessible over AXI.
 
 7. Register map
 ===============
@@ -478,9 +480,11 @@ The AXI4-Lite slave decodes a 15-bit byte address. Accesses are 32 bits wide
 and must be word aligned. ``WSTRB`` selects the bytes written, in registers
 and in curves alike. An access to an unmapped or unaligned address, or any
 access while the core is in reset, completes with SLVERR, writes nothing and
-reads zero. The slave handles one transaction at a time. When a write address
-and data and a read address are all pending at one edge, the write is taken
-first.
+reads zero. The slave handles one transaction at a time. Once idle, it takes
+the next transaction at the first edge at which a read address is valid or
+the write address and the write data are both valid. It takes the write when
+both are valid at that edge, and otherwise the read. A write address or data
+that becomes valid later waits until the read's response has transferred.
 
 .. table:: Register map
 
@@ -518,9 +522,11 @@ write with ``WSTRB[0]`` low, leaves it unchanged. ``PASS_BUSY`` is high from
 the end of a frame whose pass will run until the pass ends, and falls one
 ``clk`` edge before ``PASS_DONE`` is set. ``FRAME_SIZE`` and
 ``FRAME_COUNT`` change when a pixel with ``pix_in_eof`` leaves the statistics
-unit. Register writes to ``LIMIT_*`` take effect for pixels that enter the
-bisection after the write completes, and curves and limits are meant to be
-written in blanking.
+unit. ``PASS_BUSY`` rises after the frame's last statistics are written, 3 to
+7 ``clk`` edges after ``FRAME_COUNT`` changes, so a read in between can
+return both bits low. Register writes to ``LIMIT_*`` take effect for pixels
+that enter the bisection after the edge at which ``s_axi_bvalid`` rises, and
+curves and limits are meant to be written in blanking.
 
 8. Frame geometry
 =================
