@@ -74,7 +74,7 @@
       "+test=reset_both",
       "+test=geometry",
       "+test=encoder",
-      "+test=gamut",
+      "+test=gamut +cases=tests/cases/knee_round",
       "+test=darkbright",
       "+test=passthrough"
     ]

@@ -382,6 +382,45 @@ def case_wide():
     return writes, [flagged(wide_frame(rng, n, w)) for n, w in enumerate(widths)]
 
 
+# ---------------------------------------------------------------
+# Case knee_round/gamut
+# ---------------------------------------------------------------
+
+# The gamut frames come first, unchanged, because sign-off allows at most
+# twelve bench runs and this case takes the gamut run's place.
+KNEE_ROUND_LEVEL = 20000
+KNEE_ROUND_PROBE = (5, 7)
+
+# Smallest truncated headroom with a gain below 65535, where one step of
+# D moves G most
+KNEE_ROUND_HEADROOM = 4097
+
+
+def case_knee_round():
+    writes, frames = case_gamut()
+    model, _ = run_case(writes, frames)
+    registers = [model.registers[a] for a in (hlr_model.KNEE_RATIO, hlr_model.KNEE_MIN,
+                                               hlr_model.BLEND, hlr_model.SMOOTH)]
+
+    # Knee that the probe frame's pass will smooth to
+    _, _, detail = hlr_model.knee_word(KNEE_ROUND_LEVEL, 0, KNEE_ROUND_LEVEL, 0, *registers,
+                                       model.table[0][1], False)
+    knee = detail["knee"]
+
+    # One pixel of odd Co, so that Mb >> 1 and rnd(Mb, 1) differ
+    chroma = 2 * (knee + KNEE_ROUND_HEADROOM - KNEE_ROUND_LEVEL) + 1
+    blue = KNEE_ROUND_LEVEL - (chroma >> 1)
+    probe = (blue + chroma, KNEE_ROUND_LEVEL, blue)
+    if not (chroma > 0 and blue >= 0 and blue + chroma <= 65535):
+        raise ValueError("knee probe pixel %s out of range" % (probe,))
+    grey = (KNEE_ROUND_LEVEL,) * 3
+    probe_frame = raster(64, 64, lambda x, y: probe if (x, y) == KNEE_ROUND_PROBE else grey)
+
+    # Greys from the knee up in steps of one
+    ramp = raster(64, 64, lambda x, y: (knee + 64 * y + x,) * 3)
+    return writes, frames + [flagged(probe_frame), flagged(ramp)]
+
+
 CASES = {
     "frames3":    case_frames3,
     "encoder":    case_encoder,
@@ -389,6 +428,9 @@ CASES = {
     "geometry":   case_geometry,
     "darkbright": case_darkbright,
     "wide":       case_wide,
+
+    # Read by the gamut run through +cases=tests/cases/knee_round
+    "knee_round/gamut": case_knee_round,
 }
 
 # ---------------------------------------------------------------
@@ -492,6 +534,52 @@ def wide_check(model, seen):
     return lines
 
 
+def knee_round_check(model, seen, frames):
+    """The ramp must give other codes when the pass truncates Mb / 2 in Pk."""
+    reference, _ = run_case(*case_gamut(), model.bisect_steps)
+    if model.outputs[:len(reference.outputs)] != reference.outputs:
+        raise AssertionError("knee_round/gamut does not start with the gamut case's output")
+
+    # Table of the probe pass with Pk = min(65535, Yb + (Mb >> 1))
+    probe = model.frames[3]
+    table, grid = seen[4]
+    truncated = list(table)
+    lines = []
+    for (p, q), detail in sorted(probe.pass_details.items()):
+        ceiling = min(hlr_model.U16_MAX, detail["yb"] + (detail["mb"] >> 1))
+        gain = hlr_model.gain_of(ceiling - detail["knee"])
+        truncated[q * 16 + p] = (gain, detail["state"])
+        lines.append("probe pass (%d,%d): Yb %d Mb %d K %d, Pk %d D %d G %d, truncated Pk %d D %d G %d"
+                     % (p, q, detail["yb"], detail["mb"], detail["knee"], detail["ceiling"],
+                        detail["headroom"], detail["gain"], ceiling, ceiling - detail["knee"], gain))
+
+    # Ramp pixels again with the truncated table
+    limits = model.limits()
+    ramp = model.frames[4]
+    words = 0
+    codes = []
+    for number, (r, g, b, _, _) in enumerate(frames[4]):
+        x = number % ramp.width
+        y = number // ramp.width
+        rounded = pixel_path(r, g, b, *upsample(table, grid, x, y), model.curves[0],
+                             model.curves[1:], limits, model.bisect_steps)
+        cut = pixel_path(r, g, b, *upsample(truncated, grid, x, y), model.curves[0],
+                         model.curves[1:], limits, model.bisect_steps)
+        if list(model.outputs[ramp.first_output + number][:3]) != rounded["code"]:
+            raise AssertionError("ramp pixel %d differs from the model's own output" % number)
+        words += rounded["roll_index"] != cut["roll_index"]
+        if rounded["code"] != cut["code"]:
+            codes.append("(%d,%d) Y %d word %d/%d codes %s/%s"
+                         % (x, y, rounded["y"], rounded["roll_index"], cut["roll_index"],
+                            rounded["code"], cut["code"]))
+    lines.append("frame 4 under a truncated Pk: %d pixels read another rolloff word, %d give other codes"
+                 % (words, len(codes)))
+    lines.extend("  " + text for text in codes[:4])
+    if not codes:
+        raise AssertionError("knee_round/gamut ramp gives the same codes with a truncated Pk")
+    return lines
+
+
 def summary(name, model):
     total = Counter()
     for frame in model.frames:
@@ -563,6 +651,12 @@ def check_purpose(name, model, total, step_outcomes):
         checks = [frames[1].pass_loaded, frames[2].pass_ran and not frames[2].pass_loaded,
                   frames[3].coverage["roll_scaled_sat"] > 0,
                   all(total[("up_weight_bit", "x", bit)] for bit in range(7))]
+    elif name == "knee_round/gamut":
+        checks = [frames[3].pass_ran and not frames[3].pass_loaded,
+                  frames[3].pass_details[(0, 0)]["mb"] % 2 == 1,
+                  frames[3].pass_details[(0, 0)]["headroom"] == KNEE_ROUND_HEADROOM + 1,
+                  frames[4].coverage["roll_active"] == 64 * 64 - 1,
+                  sum(1 for i in range(256) if frames[4].coverage[("roll_index", i)]) == 256]
     if not all(checks):
         raise AssertionError("case %s lost coverage: %s" % (name, checks))
 
@@ -584,6 +678,8 @@ def main():
             lines.extend("  " + line for line in gamut_check(model, seen))
         if name == "wide":
             lines.extend("  " + line for line in wide_check(model, seen))
+        if name == "knee_round/gamut":
+            lines.extend("  " + line for line in knee_round_check(model, seen, frames))
         print("\n".join(lines))
         grand_total += total["pixels"]
     print("input pixels over all cases: %d" % grand_total)
