@@ -33,6 +33,7 @@ cases:
 # The committed cases must equal what the generator writes now
 check-cases: cases
 	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
 
 # ---------------------------------------------------------------
 # Bench and sign-off
