@@ -67,7 +67,7 @@ eco-database: eco-cone
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_START=$(ECO_RELEASE)/6_final.odb ECO_SDC=$(ECO_RELEASE)/6_final.sdc ECO_EDITS=$(ECO_BUILD)/cone.tcl
 	cp $(ECO_FLOW)/reports/eco.rpt $(ECO_FLOW)/reports/eco_edits.rpt
-	grep -v "^#" $(basename $(ECO_PATCH)).released > $(ECO_BUILD)/released.txt
+	sed "/^#/d" $(basename $(ECO_PATCH)).released > $(ECO_BUILD)/released.txt
 	for pass in 1 2 3 4; do \
 	  cp $(ECO_FLOW)/reports/eco_edits.rpt $(ECO_FLOW)/reports/eco.rpt; \
 	  $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_eco_route_$$pass ECO_ROUTE_ITERATIONS=8 \

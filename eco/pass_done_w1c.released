@@ -1,7 +1,3 @@
 # Held nets routed again from the first pass on, beside wires of the patch
 # where the router, holding them as fixed shapes, left Metal2 spacing
 # violations that only sign-off's routing check reported (runs eco1-2, eco1-3)
-_28807_
-frame_release
-net12569
-_23881_

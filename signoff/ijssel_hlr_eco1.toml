@@ -21,8 +21,8 @@ gds   = "build/eco1/flow/results/6_final.gds"
 [frozen]
 start  = "build/flow/results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_79255_", "_79256_", "_79323_"]
-reason = "the three gates of the old next-state logic of u_knee.pass_done and u_regs.pass_done_flag drive nothing after the patch and are removed (eco.rpt)"
+except = ["_78651_", "_78714_"]
+reason = "the two gates of the old next-state logic of u_knee.pass_done and u_regs.pass_done_flag drive nothing after the patch and are removed (eco.rpt)"
 
 # ---------------------------------------------------------------
 # Targets of the ECO
@@ -33,14 +33,14 @@ reason = "the three gates of the old next-state logic of u_knee.pass_done and u_
 # release net computes the same function of the same register outputs and
 # has room for a load under the fanout limit of 8, and 4 cells are copied
 # (build/eco1/cone.rpt). The release's next-state logic of the two
-# registers that drives nothing else is 3 gates. No cell moves or resizes.
+# registers that drives nothing else is 2 gates. No cell moves or resizes.
 [[goal]]
 figure = "cells_added"
 max = 4
 
 [[goal]]
 figure = "cells_removed"
-max = 3
+max = 2
 
 [[goal]]
 figure = "cells_moved"
@@ -51,27 +51,27 @@ figure = "cells_resized"
 max = 0
 
 # Nets: 11 whose pins change (7 release nets that gain or lose a pin and
-# 4 new nets, the "touched" lines of eco.rpt), the 3 output nets of the
+# 4 new nets, the "touched" lines of eco.rpt), the 2 output nets of the
 # removed gates, which sign-off counts as rerouted, and at most 10 held
 # neighbours that the routing passes release beside the touched pins.
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 23
 
 # Slack: setup at the slow corner within 2% of the period of release 1.0's
-# +0.333 ns, and hold at the fast corner no more than 10 ps below its
-# +0.044 ns, in both modes.
+# +0.412 ns, and hold at the fast corner no more than 10 ps below its
+# +0.049 ns, in both modes.
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.166
+min = 0.245
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.034
+min = 0.039
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.034
+min = 0.039
 
 # ---------------------------------------------------------------
 # Modes
