@@ -748,6 +748,17 @@ whose registers arrive more than 0.26 ns before the latest register at the
 slow corner gets a chain of sg13g2_buf_2 ahead of it, one for each 0.13 ns it
 is short. The ``clk`` registers must arrive within 0.3 ns of each other.
 
+In the 7.5 ns grade the ECO delays each leaf whose registers arrive more
+than 0.24 ns before the latest register, since the leaves that it leaves
+alone can come out up to 0.02 ns earlier once their parent nets have lost
+load. A leaf whose cell also drives further tree buffers or SRAM clock
+buffers gets its chain ahead of its own registers only: the first cell, a
+sg13g2_buf_8, takes those register clock pins onto a net of their own, and
+the chain's further sg13g2_buf_2 go ahead of it. A chain at such a cell's
+input would delay the leaves below it as well, and a leaf that was early
+itself would then be delayed twice. A leaf whose cell drives its registers
+alone gets its chain of sg13g2_buf_2 ahead of that cell, as in release 1.0.
+
 12.3 SRAM clocks
 ----------------
 
@@ -765,6 +776,13 @@ The rule for every SRAM clock pin is the following. At the slow corner it
 arrives 0.3 to 0.6 ns before the register mean, and at the fast corner it
 arrives before the register mean. The early clock serves the read captures
 and the SRAM input hold, and both bind at the slow corner.
+
+In the 7.5 ns grade the timing ECO after detailed routing also checks the
+SRAM clock pins on the extracted tree. It estimates the register mean after
+the leaf chains of section 12.2 at 0.13 ns a chain cell, and an SRAM whose
+clock pin arrives more than 0.55 ns before that mean gets one sg13g2_buf_2
+ahead of its clock buffer. The setup and hold repair that follows sees the
+later clock.
 
 12.4 axi_clk
 ------------
