@@ -72,7 +72,7 @@ export POST_PDN_TCL        = $(HLR_ROOT)/flow/pdn_check.tcl
 # ---------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HLR_ROOT)/flow/scan_stitch.tcl
-export PRE_IO_PLACEMENT_TCL          = $(HLR_ROOT)/flow/pins.tcl
+export PRE_IO_PLACEMENT_TCL          = $(HLR_ROOT)/grade/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(HLR_ROOT)/flow/global_place_report.tcl
 export IO_PLACER_H                   = Metal3
 export IO_PLACER_V                   = Metal2 Metal4
