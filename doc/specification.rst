@@ -626,10 +626,12 @@ pins on the north edge, both within the channel.
 10.4 Pins
 ---------
 
-``flow/pins.tcl`` gives each interface its stretch of edge from the macro
-sites, and a group that matches no port stops the flow. Pins on the west and
-east edges are on Metal3, and pins on the south and north edges on Metal2 and
-Metal4. The groups are listed below.
+Every signal pin is fixed before placement at the shape listed in
+``grade/release_pins.txt`` (``grade/pins.tcl``), so that every build of the
+block keeps one pin plan. The list holds the pins of the first layout, which
+``flow/pins.tcl`` placed in one stretch of edge per interface from the macro
+sites. Pins on the west and east edges are on Metal3, and pins on the south
+and north edges on Metal2 and Metal4. The groups are listed below.
 
 .. table:: Pin groups
 
