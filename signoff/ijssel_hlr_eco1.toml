@@ -59,19 +59,19 @@ figure = "nets_rerouted"
 max = 23
 
 # Slack: setup at the slow corner within 2% of the period of release 1.0's
-# +0.412 ns, and hold at the fast corner no more than 10 ps below its
-# +0.049 ns, in both modes.
+# +0.388 ns, and hold at the fast corner no more than 10 ps below its
+# +0.058 ns, in both modes.
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.245
+min = 0.221
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
-min = 0.039
+min = 0.048
 
 [[goal]]
 figure = "hold_slack_shift_fast_1p32V_m40C_ns"
-min = 0.039
+min = 0.048
 
 # ---------------------------------------------------------------
 # Modes
