@@ -20,11 +20,12 @@ a given build is that of its LEF abstract.
 The block runs on two clocks, ``clk`` at 120 MHz and ``axi_clk`` at 60 MHz,
 both supplied by the chip, and has one supply at 1.2 V. Sign-off covers the
 slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
--40 C) with minimum RC. The block is signed off (section 11).
+-40 C) with minimum RC. Section 11 gives the sign-off run and its slacks.
 
 Figures that depend on a build are given in tables whose title names the
-run they come from. They come from route-9, the run of release 1.0, and the
-runs are recorded in the project's run table.
+run they come from. They come from route-16, the database of release 1.0 in
+the release run rebuild-11, and the runs are recorded in the project's run
+table.
 
 2. Hand-off views
 =================
@@ -176,9 +177,9 @@ east of the core's west edge.
 The chip connects its TopMetal2 straps, which run horizontally on that layer,
 to the block's straps through TopVia2 wherever a strap of the same net
 crosses. The block places nothing on TopVia2 or TopMetal2. The positions for
-the route-9 outline are listed below, from its abstract.
+the route-16 outline are listed below, from its abstract.
 
-.. table:: Supply straps (route-9)
+.. table:: Supply straps (route-16)
 
    ======= ======= ================ ================== ==================================
    Net     Straps  First strap (x)  Extent (y)         Other shapes
@@ -217,9 +218,9 @@ wide, is centred on the die's mid-width. The groups are listed below.
    south  ``scan_*``                       18    Metal2, Metal4   west of the clock pins
    ====== ================================ ===== ================ ====================================
 
-The outline of route-9 is listed below.
+The outline of route-16 is listed below.
 
-.. table:: Outline (route-9)
+.. table:: Outline (route-16)
 
    ========================== =========================
    Figure                     Value
@@ -229,12 +230,12 @@ The outline of route-9 is listed below.
    Pass-through channel       x 763.12 to 863.12 um
    ========================== =========================
 
-The pin positions of the route-9 abstract are listed below, in um from the
+The pin positions of the route-16 abstract are listed below, in um from the
 die's lower left corner, by the centre of the pin shapes. All of its pins on
 the south and north edges are on Metal2, except 26 of each pass-through
 group, which are on Metal4.
 
-.. table:: Pin positions (route-9)
+.. table:: Pin positions (route-16)
 
    ====== ================================ ===========================
    Edge   Ports                            Pin centres
@@ -283,28 +284,28 @@ constraints. That buffer adds about 0.35 ns at the slow corner on the
 ``clk`` pin. The timing models carry the same trees from an ideal pin with a
 0.1 ns transition (section 2.3).
 
-.. table:: Clock insertion delay in ns (route-9)
+.. table:: Clock insertion delay in ns (route-16)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
    ================== ======= ======================== ========================
-   clk registers      5018    2.292 / 2.384 / 2.557    0.974 / 1.019 / 1.096
-   clk SRAM pins      7       1.817 / 1.898 / 1.929    0.766 / 0.805 / 0.822
-   clk gates          76      1.400 / 1.733 / 2.021    0.590 / 0.736 / 0.859
-   axi_clk registers  102     2.343 / 2.354 / 2.370    1.031 / 1.041 / 1.050
+   clk registers      5018    2.009 / 2.117 / 2.271    0.864 / 0.915 / 0.983
+   clk SRAM pins      7       1.569 / 1.622 / 1.694    0.685 / 0.701 / 0.733
+   clk gates          76      1.169 / 1.443 / 1.747    0.499 / 0.616 / 0.750
+   axi_clk registers  102     2.126 / 2.129 / 2.134    0.938 / 0.942 / 0.947
    ================== ======= ======================== ========================
 
 The ``clk`` pin carries the wire to the tree root at the die centre, so it
 loads the chip's clock driver far more than ``axi_clk`` does. The pin
-capacitances of the route-9 models are listed below.
+capacitances of the route-16 models are listed below.
 
-.. table:: Clock pin capacitance in pF (route-9)
+.. table:: Clock pin capacitance in pF (route-16)
 
    ========= ======= =======
    Pin       Slow    Fast
    ========= ======= =======
-   clk       0.140   0.122
-   axi_clk   0.039   0.036
+   clk       0.135   0.118
+   axi_clk   0.032   0.031
    ========= ======= =======
 
 6. Resets
@@ -399,9 +400,9 @@ synchronizers. ``scan_en`` also opens every clock gate. Chains 0 to 6 are on
 (ijssel-hlr Specification, section 14). Only the functional and the shift
 mode are timed, so a capture cycle with ``scan_mode`` at 1 has no timing mode
 of its own. The chain lengths follow from the placement and are written to
-the flow's ``scan_chains.rpt``. Those of route-9 are listed below.
+the flow's ``scan_chains.rpt``. Those of route-16 are listed below.
 
-.. table:: Scan chains (route-9)
+.. table:: Scan chains (route-16)
 
    ======= ========= =========== =========== ============
    Chain   Clock     Input       Output      Flip-flops
@@ -418,18 +419,18 @@ The power is that of the testbench's sustained workload in functional mode,
 at the typical corner. The static drop is computed inside the block from its
 TopMetal1 pins at that power. The figures are listed below.
 
-.. table:: Power and static drop (signoff-6, route-9 database)
+.. table:: Power and static drop (signoff-13, route-16 database)
 
    ========================== =========================
    Figure                     Value
    ========================== =========================
-   Total power                78.5 mW
+   Total power                78.7 mW
    Clock network              36.4 mW
    Registers                  27.6 mW
-   Combinational logic        6.7 mW
+   Combinational logic        6.8 mW
    SRAMs                      7.9 mW
-   Worst drop, VDD            4.53 mV (0.38%)
-   Worst drop, VSS            3.75 mV (0.31%)
+   Worst drop, VDD            4.25 mV (0.35%)
+   Worst drop, VSS            4.05 mV (0.34%)
    ========================== =========================
 
 The block's limit is 3% of 1.2 V (36 mV) on each rail, from its pins down.
@@ -462,25 +463,27 @@ not in the block's SPEF.
 11. Status and limits
 =====================
 
-The block is signed off. signoff-6, the sign-off run of the release run
-route-9, gave ``SIGNOFF PASS`` with no open item, and the release check
-passed on the same build. Its worst slacks are listed below.
+signoff-13 is the sign-off of route-16 in the release run rebuild-11.
+Its worst slacks are listed below.
 
-.. table:: Worst slack by corner (signoff-6, route-9)
+.. table:: Worst slack by corner (signoff-13, route-16)
 
    ================================ ========== ==========
    Check                            Slow, max  Fast, min
                                     RC         RC
    ================================ ========== ==========
-   Setup, functional                +0.333 ns  +2.483 ns
-   Hold, functional                 +0.185 ns  +0.044 ns
-   Hold, scan shift                 +0.185 ns  +0.044 ns
+   Setup, functional                +0.388 ns  +2.519 ns
+   Hold, functional                 +0.179 ns  +0.058 ns
+   Hold, scan shift                 +0.179 ns  +0.058 ns
    ================================ ========== ==========
 
-The hold slack of +0.044 ns at the fast corner lies on a path between the two
-clocks. It is the margin left for an offset between ``clk`` and ``axi_clk``
-at the block's pins beyond the 0.25 ns of section 5.1, so the chip should
-hold that offset with room to spare.
+The hold slack of +0.058 ns at the fast corner lies within ``clk``, on the
+path from the knee unit's smoothed state register (``u_knee.state_new``)
+into the write data of the knee table SRAM. Every path between the two
+clocks has at least 0.07 ns of hold slack at that corner. That is the
+margin left for an offset between ``clk`` and ``axi_clk`` at the block's
+pins beyond the 0.25 ns of section 5.1, and the chip should hold that
+offset with room to spare.
 
 What the hand-off does not check is listed below.
 
@@ -526,12 +529,13 @@ constraints.
 ---------------------
 
 The grade's clock trees follow section 5 with the arrivals listed below,
-from the clock report on the flow's extraction of the grade's release run.
-The ``clk`` registers spread over 0.269 ns at the slow corner and 0.114 ns
+from the clock report on the flow's extraction of g133-route-8. The
+``clk`` registers spread over 0.269 ns at the slow corner and 0.114 ns
 at the fast one, the SRAM clock pins come 0.430 to 0.543 ns ahead of the
 register mean at the slow corner, and the ``axi_clk`` registers arrive
-within 0.027 ns of the ``clk`` registers. Unlike release 1.0, the timing
-ECO after routing delays four SRAM clock buffers and puts a sg13g2_buf_8
+within 0.027 ns of the ``clk`` registers. The clock ECO after routing
+balances the leaves and SRAM clock pins as in release 1.0, and on
+g133-route-8 it delays four SRAM clock buffers and puts a sg13g2_buf_8
 ahead of the registers of 347 leaves.
 
 .. table:: Clock insertion delay of the grade in ns (g133-route-8)
@@ -558,7 +562,7 @@ The worst slacks of the grade's sign-off are listed below.
    Hold, scan shift                 +0.179 ns  +0.040 ns
    ================================ ========== ==========
 
-The hold slack at the fast corner is 0.004 ns below release 1.0's. The
+The hold slack at the fast corner is 0.018 ns below release 1.0's. The
 power on the workload run is 98.0 mW, above the plan's estimate of about
 87 mW, and the static drop is 0.33% of the supply.
 
@@ -596,22 +600,21 @@ and check of it is made in that copy.
 
 The power on the bench's workload run at the typical corner is compared
 below with release 1.0's (section 9). The release 1.2 figures come from
-sign-off's power and drop checks in lp-signoff-2, the sign-off of release
-1.2 in its release run rebuild-10 (commit 9e2016c), whose database is
-byte-identical to that of the development build lp-route-4 (lp-signoff-1).
+sign-off's power and drop checks in lp-signoff-4, the sign-off of
+lp-route-8 in the release run rebuild-11.
 
-.. table:: Power and static drop, release 1.0 (signoff-6) and release 1.2 (lp-signoff-2)
+.. table:: Power and static drop, release 1.0 (signoff-13) and release 1.2 (lp-signoff-4)
 
    ========================== ================= =================
    Figure                     Release 1.0       Release 1.2
    ========================== ================= =================
-   Total power                78.5 mW           49.6 mW
-   Clock network              36.4 mW           15.6 mW
+   Total power                78.7 mW           48.2 mW
+   Clock network              36.4 mW           14.4 mW
    Registers                  27.6 mW           20.0 mW
-   Combinational logic        6.7 mW            6.0 mW
+   Combinational logic        6.8 mW            5.9 mW
    SRAMs                      7.9 mW            7.9 mW
-   Worst drop, VDD            4.53 mV (0.38%)   3.79 mV (0.32%)
-   Worst drop, VSS            3.75 mV (0.31%)   3.56 mV (0.30%)
+   Worst drop, VDD            4.25 mV (0.35%)   4.72 mV (0.39%)
+   Worst drop, VSS            4.05 mV (0.34%)   4.07 mV (0.34%)
    ========================== ================= =================
 
 The power follows the pixel rate more closely than in release 1.0, because
@@ -626,25 +629,27 @@ The clock trees follow section 5, with the buffers sized to their loads
 (sg13g2_buf_8 above the leaves, sg13g2_buf_2 to sg13g2_buf_16 at the
 leaves), the pipeline gates enabled by the valid bits and ten further gates
 in the knee unit. The arrivals are listed below, from the clock report on
-the flow's extraction of lp-route-6 in rebuild-10 (equal to that of
-lp-route-4).
+the flow's extraction of lp-route-8, the database of release 1.2 in the
+release run rebuild-11.
 
-.. table:: Clock insertion delay of release 1.2 in ns (lp-route-6)
+.. table:: Clock insertion delay of release 1.2 in ns (lp-route-8)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
    ================== ======= ======================== ========================
-   clk registers      5017    2.182 / 2.270 / 2.455    0.886 / 0.926 / 0.996
-   clk SRAM pins      7       1.734 / 1.810 / 1.951    0.709 / 0.743 / 0.796
-   clk gates          87      1.129 / 1.466 / 1.799    0.463 / 0.593 / 0.728
-   axi_clk registers  102     2.247 / 2.269 / 2.292    0.961 / 0.969 / 0.977
+   clk registers      5017    2.065 / 2.160 / 2.322    0.838 / 0.880 / 0.952
+   clk SRAM pins      7       1.629 / 1.667 / 1.725    0.662 / 0.682 / 0.704
+   clk gates          87      1.092 / 1.368 / 1.607    0.430 / 0.552 / 0.653
+   axi_clk registers  102     2.180 / 2.199 / 2.233    0.928 / 0.935 / 0.948
    ================== ======= ======================== ========================
 
-The ``clk`` registers arrive 0.114 ns earlier on the mean at the slow corner
-than in release 1.0 (2.384 ns on route-13), and the port budgets count from
+The ``clk`` registers arrive 0.043 ns later on the mean at the slow corner
+than in release 1.0 (2.117 ns on route-16), and the port budgets count from
 the mean arrival as before.
 
-The worst slacks of lp-signoff-2 are setup +0.097 ns at the slow corner, on
-a path from the register block's response register (``clk``) into the AXI
-front end (``axi_clk``), and hold +0.035 ns at the fast corner, against
-release 1.0's +0.333 ns and +0.044 ns.
+The worst slacks of lp-signoff-4 are setup +0.450 ns at the slow corner, on
+the path from the ``pix_out_ready`` port into the output buffer's
+``pix_out_data`` register, and hold +0.041 ns at the fast corner, on a path
+within ``clk`` from the register block's curve write data register
+(``u_regs.curve_write_data``) into the red encoder lane's curve SRAM.
+Release 1.0 has +0.388 ns and +0.058 ns.
