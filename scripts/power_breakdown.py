@@ -167,6 +167,9 @@ for port in CLOCK_PORTS:
                 out = output_net(inst)
                 if out is not None:
                     queue.append((out, name, below, step + 1))
+            elif master(inst).startswith("sg13g2_antenna"):
+                # Antenna diodes on clock nets draw no power of their own
+                continue
             else:
                 other_sinks.append(f"{name}/{pin}")
 
