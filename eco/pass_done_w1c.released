@@ -1,3 +1,7 @@
 # Held nets routed again from the first pass on, beside wires of the patch
-# where the router, holding them as fixed shapes, left Metal2 spacing
-# violations that only sign-off's routing check reported (runs eco1-2, eco1-3)
+# where the router, holding them as fixed shapes, left a Metal3 short and
+# Metal2 spacing violations that only sign-off's routing check and LVS
+# reported (eco1-12 on route-16)
+_36655_
+knee_min\[12\]
+u_knee.ratio_held\[14\]
