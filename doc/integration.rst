@@ -20,7 +20,7 @@ a given build is that of its LEF abstract.
 The block runs on two clocks, ``clk`` at 120 MHz and ``axi_clk`` at 60 MHz,
 both supplied by the chip, and has one supply at 1.2 V. Sign-off covers the
 slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
--40 C) with minimum RC. Section 11 gives the sign-off run and its slacks.
+-40 C) with minimum RC. The block is signed off (section 11).
 
 Figures that depend on a build are given in tables whose title names the
 run they come from. They come from route-16, the database of release 1.0 in
@@ -463,8 +463,9 @@ not in the block's SPEF.
 11. Status and limits
 =====================
 
-signoff-13 is the sign-off of route-16 in the release run rebuild-11.
-Its worst slacks are listed below.
+The block is signed off. signoff-13, the sign-off of route-16 in the
+release run rebuild-11, gave ``SIGNOFF PASS`` with no open item of release
+1.0. Its worst slacks are listed below.
 
 .. table:: Worst slack by corner (signoff-13, route-16)
 

@@ -61,6 +61,12 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-14   9e2016c   finish (GDS) +0.333 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.050
    signoff-11 9e2016c   sign-off     +0.333 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
    eco1-10    9e2016c   sign-off     +0.332 (4) 0.000 (4) +0.044    0          0 (6)     1.184 (7)
+   route-15   0fa83bd   finish (GDS) +0.412 (8) 0.000 (8) +0.049(8) 0          0 (2)     1.048
+   signoff-12 9710e31   stopped      not read   not read  not read  n/a        not read  not read
+   eco1-11    ef63598   stopped      not read   not read  not read  n/a        not read  not read
+   route-16   d200d69   finish (GDS) +0.388 (8) 0.000 (8) +0.058(8) 0          0 (2)     1.048
+   signoff-13 c0eb1bf   sign-off     +0.388 (4) 0.000 (4) +0.058    0          0 (6)     1.187 (7)
+   eco1-12    c0eb1bf   stopped      not read   not read  not read  0          3 (11)    not read
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same
@@ -90,6 +96,10 @@ were made in the work tree with the grade patches named in their record
    g133-2        9caaa79   sign-off     +0.319 (4) 0.000 (4) +0.040    0          0 (6)     1.241 (7)
    g133-route-9  9e2016c   finish (GDS) +0.319 (8) 0.000 (8) +0.040(8) 0          0 (2)     1.077
    g133-3        9e2016c   sign-off     +0.319 (4) 0.000 (4) +0.040    0          0 (6)     1.241 (7)
+   g133-route-10 0fa83bd   finish (GDS) -0.082 (8) -0.082(8) +0.037(8) 0          0 (2)     1.077
+   g133-route-11 c383afd   global route crashed     n/a       n/a       n/a        n/a       1.077
+   g133-route-12 d07b4c4   global route crashed     n/a       n/a       n/a        n/a       1.077
+   g133-route-13 f0ab143   detail route stopped     n/a       n/a       n/a        n/a       1.077
    ============= ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 1.2 are listed below in the same form, at 8.333 ns,
@@ -110,6 +120,10 @@ global route of lp-route-3, as their records say.
    lp-route-5    bbfa37a   finish (GDS) +0.097 (8) 0.000 (8) +0.035(8) 0          0 (2)     49.56 (10)
    lp-route-6    9e2016c   finish (GDS) +0.097 (8) 0.000 (8) +0.035(8) 0          0 (2)     49.56 (10)
    lp-signoff-2  9e2016c   sign-off     +0.097 (4) 0.000 (4) +0.035    0          0 (6)     49.56
+   lp-route-7    0fa83bd   finish (GDS) +0.452 (8) 0.000 (8) +0.042(8) 0          0 (2)     not read
+   lp-signoff-3  9710e31   stopped      not read   not read  not read  n/a        not read  not read
+   lp-route-8    08eeb07   finish (GDS) +0.451 (8) 0.000 (8) +0.041(8) 0          0 (2)     48.18 (10)
+   lp-signoff-4  c0eb1bf   sign-off     +0.450 (4) 0.000 (4) +0.041    0          0 (6)     48.18
    ============= ========= ============ ========== ========= ========= ========== ========= ==========
 
 Note (10): sign-off's power check on the routed database, with the groups
@@ -120,6 +134,11 @@ synthesis, and so did lp-route-6 in the release run rebuild-10, whose full
 sign-off is lp-signoff-2 (``lp-4.rst``).
 
 Note (1): at global route after the flow's repair, with estimated parasitics.
+
+Note (11): sign-off's routing check on the ECO database of eco1-12: one
+Metal3 short and two Metal2 spacing faults beside the ECO's wires, the short
+also failing LVS; the run was stopped before its DRC ended
+(``repair-1.rst``).
 
 Note (2): the detailed router's own count (DRT-0199). Neither sign-off DRC nor
 sign-off timing has been run on route-1 or route-2. The RTL of route-1 is
@@ -216,6 +235,20 @@ databases, the release 1.1 ECO and release 1.2, and signed off all four;
 report. ``signoff.csv`` holds the figures of rebuild-10's four sign-off
 runs; those of the first three equal rebuild-9's.
 
-``release-2.0-odb.sha256`` holds the SHA-256 of the grade's ``6_final.odb``
+route-15 and route-16, signoff-12 and signoff-13, eco1-11 and eco1-12,
+g133-route-10 to g133-route-13, lp-route-7, lp-route-8, lp-signoff-3 and
+lp-signoff-4 come from rebuild-11, which built the releases again from the
+repaired RTL of commit 0fa83bd (``repair-1.rst``). route-15, g133-route-10
+and lp-route-7 failed the clock plan, the pin plan or setup; signoff-12,
+eco1-11 and lp-signoff-3 were stopped on route-15; g133-route-11 and
+g133-route-12 crashed at global route and g133-route-13 stopped in the
+repair after routing; eco1-12 failed routing and LVS. ``route-16.png`` and
+``lp-5.png`` are the pictures of the release databases of releases 1.0 and
+1.2, and ``repair-1-stall-paths.txt`` an excerpt of release 1.0's stall
+path report. ``signoff.csv`` holds the figures of signoff-13 and
+lp-signoff-4, and those of rebuild-10 for releases 1.1 and 2.0.
+
+``release-1.0-odb.sha256`` holds the SHA-256 of route-16's ``6_final.odb``,
+built at 8 threads. ``release-2.0-odb.sha256`` holds the SHA-256 of the grade's ``6_final.odb``
 from rebuild-9 (g133-route-8, built at 7 threads on 9caaa79), recorded before
 any script that the grade shares with release 1.2 changed.

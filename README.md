@@ -9,112 +9,114 @@ holds, and a bisection finds the largest chroma scale at which every encoded
 channel stays inside its code range. Curves are loaded over AXI4-Lite. Seven
 SRAMs hold the statistics, the knee table and the curves.
 
-![Routed layout, run route-9](runs/route-9.png)
+![Routed layout, run route-16](runs/route-16.png)
 
-The picture shows the routed design of run route-9, the release run, without
-its fill: the SRAMs at the core edges with their pins facing the logic, the
-logic in blue, the clock tree and its padding in green, and the pins on their
-sides.
+The picture shows the routed design of run route-16, release 1.0 as built
+by the release run, without its fill: the SRAMs at the core edges with their
+pins facing the logic, the logic in blue, the clock tree and its padding in
+green, and the pins on their sides.
 
 ## Status
 
-The design is **signed off** in four releases. Release 1.0 (commit 616e9f4)
-is the design built from the committed RTL. `make signoff` on a clean
-checkout of it (run route-9, sign-off run signoff-6) built every stage to
-GDS and the hand-off views and gave `SIGNOFF PASS ijssel_hlr: 29 passed`,
-with `signoff/pending` empty. Every project check passed and each failed on
-its bad input. `signoff run signoff/ijssel_hlr.toml --release` passed on the
-same build. Release 1.1 (commit bc872c5) is a functional ECO on that
-database and is signed off with its own configuration (section Release 1.1
-below). Only a `SIGNOFF PASS` from the `signoff` command counts as signed
-off.
+Releases 1.0 and 1.2 are **signed off** on the RTL of commit c0eb1bf, which
+carries two repairs (below). Release 1.1, the ECO on release 1.0, is **not
+signed off** on it: sign-off found a short and two spacing faults beside the
+ECO's wires. Release 2.0, the 7.5 ns grade, is **not signed off** on it
+either: its flow stops in the timing repair after routing. Both stand in
+`signoff/pending` (`runs/repair-1.rst`). The databases of releases 1.1 and
+2.0 signed off in rebuild-10 (eco1-10 and g133-route-9) still carry both
+faults.
 
-Release 2.0, the 7.5 ns grade (section Release 2.0 below), is **signed
-off** at commit 9caaa79. `make signoff` on a clean checkout of it
-(rebuild-9) built release 1.0 again to the database recorded before the
-grade's changes, the release 1.1 ECO on it and the grade, and gave `SIGNOFF
-PASS ijssel_hlr: 29 passed` (signoff-10), `SIGNOFF PASS ijssel_hlr_eco1: 31
-passed` (eco1-9) and `SIGNOFF PASS ijssel_hlr_133: 31 passed` (g133-2,
-setup +0.319 ns, hold +0.040 ns at 7.5 ns). Every project check passed on
-all three databases and failed on its bad input, and `signoff/pending` is
-empty. The run took 3 hours 17 minutes. `signoff run
-signoff/ijssel_hlr_133.toml --release` on the same build (release-4) gave
-`SIGNOFF PASS ijssel_hlr_133: 32 passed`.
+The release run rebuild-11 (`runs/repair-1.rst`) ran the stages of `make
+signoff` one by one in one build folder at their thread counts (8, and 7
+for the grade): release 1.0 to GDS, the release 1.1 ECO on its database,
+and releases 2.0 and 1.2 in their patched copies. The flows ran at the
+commits named in the run table, whose build inputs equal those of c0eb1bf
+for each release, and the sign-off runs and project checks at c0eb1bf. The
+results are listed below.
 
-Release 1.2, the same block at 120 MHz for less power (section Release 1.2
-below), is **signed off** at commit 9e2016c. `make signoff` on a clean
-checkout of it (rebuild-10, `runs/lp-4.rst`) built all four releases and
-gave `SIGNOFF PASS ijssel_hlr: 28 passed` (signoff-11), `SIGNOFF PASS
-ijssel_hlr_eco1: 30 passed` (eco1-10), `SIGNOFF PASS ijssel_hlr_133: 30
-passed` (g133-3) and `SIGNOFF PASS ijssel_hlr_lp: 30 passed`
-(lp-signoff-2, 49.56 mW on the workload run against the goal of 60 mW and
-release 1.1's 78.5 mW, setup +0.097 ns, hold +0.035 ns). The release 1.0
-and 2.0 databases matched their recorded SHA-256, release 1.2's equalled
-lp-route-4's, every project check passed on all four databases and failed
-on its bad input, and `signoff/pending` is empty. The run took 3 hours 6
-minutes. In all four runs `lock` was not applicable, because the clone
-stood outside the work area that holds the locked copy, so the first three
-count one passed group fewer than in rebuild-9; `signoff lock` in the clone
-afterwards gave `LOCK PASS`. `signoff run signoff/ijssel_hlr_lp.toml
---release` on the same build (release-5) gave `SIGNOFF PASS ijssel_hlr_lp:
-32 passed`, its `lock` group included. Still open in release 1.2, and
-listed as weaknesses: the delay chains that the ECO after routing adds to
-the tree (1,175 cells, 3.99 mW), which the plan wanted few of; the small
-setup and hold margins; and no bench frame with `CTRL.PASS_EN` clear.
+| Release | Database | Sign-off | Result | Setup | Hold |
+|---|---|---|---|---|---|
+| 1.0 | route-16 | signoff-13 | `SIGNOFF PASS ijssel_hlr: 29 passed` | +0.388 ns | +0.058 ns |
+| 1.1 | eco1-12 | eco1-12, stopped | routing and LVS failed (1 short, 2 spacing faults) | +0.388 ns (flow) | +0.058 ns (flow) |
+| 1.2 (power) | lp-route-8 | lp-signoff-4 | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | +0.450 ns | +0.041 ns |
+| 2.0 (7.5 ns) | none | not run | flow stopped in the repair after routing (g133-route-13) | -0.082 ns without the string repair (g133-route-10, flow) | +0.037 ns (g133-route-10, flow) |
+
+Every project check of `make signoff` passed on the databases of releases
+1.0, 1.1 and 1.2 (33 steps), those on bad inputs by seeing their check fail;
+the grade's 11 steps did not run. The database of release 1.0 is recorded in
+`runs/release-1.0-odb.sha256`. `runs/release-2.0-odb.sha256` still holds the
+grade database of rebuild-9, built from the RTL before the repairs, so `make
+signoff`'s `grade_db` step fails until the grade is rebuilt. `make signoff`
+was not run as one command on a clean checkout of c0eb1bf, so the rebuild of
+these databases in one command is not shown for this RTL.
+
+Listed as weaknesses: the delay chains that the clock ECO after routing
+adds to the tree of release 1.2, which the plan wanted few of (not counted
+on lp-route-8); the small hold margins (+0.041 ns on release 1.2); no bench
+frame with `CTRL.PASS_EN` clear; and `tests/cases/gamut`, which the bench
+streams only as the first three frames of `tests/cases/knee_round`, because
+sign-off allows twelve bench runs. `scripts/power_breakdown.py` stopped on
+an antenna diode on a clock net of both new databases until it passed over
+such diodes, so the breakdowns of the Integration Notes (sections 9 and
+13.3) were made before that change.
+
+Releases 1.0, 1.1 and 1.2 contain the two RTL repairs of commit 0fa83bd.
+The frame-store pass-through's valid stages have no reset, so the chip's bus passes every
+word in a core reset too, and the knee ceiling is Yb + rnd(Mb, 1). The
+locked frame-store check fails in every bench run on the RTL before the
+repair, and the case `tests/cases/knee_round`, which the gamut run reads,
+fails it with 128 pixel mismatches. Release 1.0 fixes every signal pin at
+its first layout's position (`grade/release_pins.txt`), so that each build
+stays a drop-in for the chip's floorplan, as releases 1.2 and 2.0 do.
 
 ijssel_hlr is one flat level: there is no hierarchy of hardened blocks, so no
 flat timing across levels is run, and sign-off's `levels` check has nothing
 to judge.
 
-Since the RTL freeze, one RTL change was made, for a reason from a report:
-sign-off of route-5 missed setup by 0.459 ns on the register read
-multiplexer, evaluated in one `clk` period after an `axi_clk` launch. The
-register block now registers the AXI request on `clk` before it decodes it
-(commit c7fba03, design review in `doc/design_review.rst`, section 5), and a
-register access answers one `axi_clk` cycle later. The outline was held at
-its RTL-freeze size, so the utilization at the start of placement rose from
-52.81% to 53.07%.
+Since the RTL freeze, the RTL has changed twice. Sign-off of route-5 missed
+setup by 0.459 ns on the register read multiplexer, evaluated in one `clk`
+period after an `axi_clk` launch, so the register block registers the AXI
+request on `clk` before it decodes it (commit c7fba03, design review in
+`doc/design_review.rst`, section 5), and a register access answers one
+`axi_clk` cycle later. The outline was held at its RTL-freeze size. The
+second change is the pair of repairs above.
 
 ## Release 1.0
 
-Release 1.0 is commit 616e9f4. Its release run is route-9: `make signoff
-HLR_RUN=route-9 SIGNOFF_ARGS=--record` on a clean checkout, 8 threads, whose
-sign-off figures are in `runs/signoff.csv`, followed by `signoff run
-signoff/ijssel_hlr.toml --release` on the same build (release-1), which
-compared the run's figures with `runs/signoff.csv` and gave `SIGNOFF PASS
-ijssel_hlr: 30 passed`. The hand-off views are those that `make handoff`
-writes to `build/handoff` (`doc/integration.rst`). Later commits leave its
-build inputs as they are and add release 1.1 beside it. The rebuild of
-release 1.1 (rebuild-3 on commit 675efea) built release 1.0 again with the
-same final timing (route-10) and the same sign-off figures (signoff-7).
+Release 1.0 is the design that `make gds` builds from the committed RTL,
+constraints and flow. Its release database is route-16 of rebuild-11, whose
+sign-off run signoff-13 wrote the figures in `runs/signoff.csv`. The
+hand-off views are those that `make handoff` writes to `build/handoff`
+(`doc/integration.rst`).
 
 The targets and the results of the release run are listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner, maximum RC | 8.333 ns | +0.333 ns worst slack, both modes | signoff-6 |
-| Hold at fast corner, minimum RC | met | +0.044 ns worst slack, both modes | signoff-6 |
-| AXI clock | 16.667 ns, timed with `clk` | `axi_clk` registers 0.030 ns before `clk` (slow), 0.022 ns after (fast) | route-9, `scripts/clock_report.sh` |
-| Throughput | 1 pixel per cycle | 1.0 (`bench_pixels_per_cycle`) | signoff-6 |
-| Pixel latency | at most 22 + BISECT_STEPS = 28 cycles | 22, constant | signoff-6 |
+| Core clock, setup at slow corner, maximum RC | 8.333 ns | +0.388 ns worst slack, both modes | signoff-13 |
+| Hold at fast corner, minimum RC | met | +0.058 ns worst slack, both modes | signoff-13 |
+| AXI clock | 16.667 ns, timed with `clk` | `axi_clk` registers 0.012 ns after `clk` (slow), 0.027 ns after (fast) | route-16, `scripts/clock_report.sh` |
+| Throughput | 1 pixel per cycle | 1.0 (`bench_pixels_per_cycle`) | signoff-13 |
+| Pixel latency | at most 22 + BISECT_STEPS = 28 cycles | 22, constant | signoff-13 |
 | Bisection depth | 6 to 10 steps | 6 | `rtl/hlr_pkg.sv` |
-| Cells | ceiling 60,000, planned 30,000 | 45,761 after synthesis | signoff-6 |
-| Utilization at start of placement | 53% | 53.07% | route-9, `scripts/utilization.py` |
-| Outline | rectangle, 1.3:1, die at most 2,040,000 um2 | core 1607.04 x 1236.06 um, die 1626.24 x 1251.18 um (2,034,719 um2) | signoff-6 |
-| Routing, DRC, LVS | clean, no waiver | 0 router violations, no opens or shorts, 0 DRC violations with the kit's deck (SRAMs as black boxes), LVS passed | signoff-6 |
-| Static IR drop | 3% per rail | 0.38% at 78.5 mW on the workload run | signoff-6 |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, axi_clk within 0.15 ns | spread 0.266 ns (slow) and 0.123 ns (fast), SRAM pins 0.486 ns early, axi_clk 0.030 ns | route-9, `scripts/clock_report.sh` |
-| Stall paths at both corners | positive slack, no exception | 514 endpoints, worst setup +2.558 ns (slow), worst hold +0.226 ns (fast), sign-off extraction | `runs/route-9-stall-paths.txt` |
-| Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL and on the synthesized and final netlists, with long stalls (`backpressure_long`) and near-constant toggling (`backpressure_toggle`) | signoff-6 bench and gatesim |
-| Coverage | 90% lines and branches | 98.0% lines, 95.9% branches | signoff-6 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff-6 |
-| Scan shift | every chain shifts | 8 chains (7 of 716 or 717 flip-flops on `clk`, 1 of 102 on `axi_clk`) shift exactly | route-9, `scripts/scan_shift.sh` |
+| Cells | ceiling 60,000, planned 30,000 | 45,446 after synthesis | signoff-13 |
+| Utilization at start of placement | 53% | 53.02% | route-16, `scripts/utilization.py` |
+| Outline | rectangle, 1.3:1, die at most 2,040,000 um2 | core 1607.04 x 1236.06 um, die 1626.24 x 1251.18 um (2,034,719 um2) | signoff-13 |
+| Signal pins | those of the first layout | every pin from `grade/release_pins.txt`, fixed | route-16, `make grade-pins` |
+| Routing, DRC, LVS | clean, no waiver | 0 router violations, no opens or shorts, 0 DRC violations with the kit's deck and its extra rules (SRAMs as black boxes), LVS passed | signoff-13 |
+| Static IR drop | 3% per rail | 0.35% (VDD) and 0.34% (VSS) at 78.7 mW on the workload run | signoff-13 |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, axi_clk within 0.15 ns | spread 0.262 ns (slow) and 0.119 ns (fast), SRAM pins 0.423 to 0.548 ns early (0.495 ns on the mean), axi_clk 0.027 ns | route-16, `scripts/clock_report.sh` |
+| Stall paths at both corners | positive slack, no exception | 514 endpoints, worst setup +2.712 ns (slow), worst hold +0.141 ns (fast), sign-off extraction | `runs/repair-1-stall-paths.txt` |
+| Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL and on the synthesized and final netlists, with long stalls (`backpressure_long`) and near-constant toggling (`backpressure_toggle`) | signoff-13 bench and gatesim |
+| Coverage | 90% lines and branches | 97.95% lines, 95.84% branches | signoff-13 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff-13 |
+| Scan shift | every chain shifts | 8 chains (7 of 716 or 717 flip-flops on `clk`, 1 of 102 on `axi_clk`) shift exactly | route-16, `scripts/scan_shift.sh` |
 
 The flow's own final timing at the sign-off corners (`make corners`) read
-+0.333 ns of setup and +0.044 ns of hold, the same as sign-off. Eight mutant
-survivors change state inside the block and nothing at its ports. The bench
-may not reach inside the design, so they stand with their reasons in
-`runs/mutants-2.rst`.
++0.388 ns of setup and +0.058 ns of hold. The mutant survivors change state inside the block and nothing at
+its ports. The bench may not reach inside the design, so they stand with
+their reasons in `runs/mutants-2.rst`.
 
 `runs/README.rst` has the table of runs and the records of the runs that
 decided something.
@@ -132,50 +134,35 @@ The change is an ECO on the release 1.0 database. The committed RTL, bench,
 model, flow and constraints stay those of release 1.0, so `make gds` still
 builds release 1.0. `make eco` applies `eco/pass_done_w1c.patch` to a copy in
 `build/eco1/src`, synthesizes it, copies the changed cones into the release
-database (4 cells added, 3 removed, none moved), routes the changed nets with
-every other net held, releasing the held neighbours listed in
-`eco/pass_done_w1c.released` and those that block the new wires, and writes
-GDS and the corner reports. `signoff/ijssel_hlr_eco1.toml` signs it off
-against the patched netlist and RTL, with the release database as its
-`[frozen]` start, goals on the ECO's figures and four planted faults that
-the bench must catch. `make eco-handoff` writes its views to
-`build/handoff-eco1`.
+database (4 cells added, 2 removed, none moved), routes the changed nets with every other net held,
+releasing the held neighbours listed in `eco/pass_done_w1c.released` and
+those that block the new wires, and writes GDS and
+the corner reports. `signoff/ijssel_hlr_eco1.toml` signs it off against the
+patched netlist and RTL, with the release database as its `[frozen]` start,
+goals on the ECO's figures and four planted faults that the bench must
+catch. `make eco-handoff` writes its views to `build/handoff-eco1`.
 
 ![Cells and wires of the ECO, run eco1-5](runs/eco1-5.png)
 
-Release 1.1 is commit bc872c5 and is **signed off**. Its release run is
-rebuild-4: `make signoff HLR_RUN=rebuild-4 SIGNOFF_ARGS=--record` on a clean
-checkout of bc872c5, 8 threads. It built release 1.0 to GDS (route-11, the
-same database as route-9), the ECO on it and the views of both, gave
-`SIGNOFF PASS ijssel_hlr: 29 passed` (signoff-8) and `SIGNOFF PASS
-ijssel_hlr_eco1: 31 passed` (eco1-7), and passed every project check on
-both databases, each failing on its bad input, with `signoff/pending`
-empty. Before it, rebuild-3 on commit 675efea, whose build inputs equal
-those of bc872c5, built the same two databases, and on that build the ECO's
-sign-off (eco1-6) and `signoff run signoff/ijssel_hlr_eco1.toml --release`
-(release-2) gave `SIGNOFF PASS ijssel_hlr_eco1: 31 passed` and `32 passed`.
-Its own ECO sign-off was stopped, because 675efea still listed two
-`signoff/pending` rows that the database no longer fails and a goal on
-rerouted nets that had left out the removed gates' nets (run record
-`runs/eco1-5.rst`). Later commits change only documents and records.
+The picture shows the ECO of run eco1-5 on an earlier release database; the
+ECO on route-16 copies the same four cells and removes two gates.
 
-In both sign-offs the RTL comparison proves 16,720 of its 16,723 compare
-points. The remaining three, bit 25 of `p21_product` in each encoder lane,
-rest on 20,000 random cycles, as sign-off's note says.
-
-The ECO's goals and the results of eco1-7 are listed below.
-
-| Figure | Goal | eco1-7 |
-|---|---|---|
-| Cells added, removed | at most 4, 3 | 4, 3 |
-| Cells moved, resized | 0, 0 | 0, 0 |
-| Nets routed again | at most 24 | 23 |
-| Setup, slow corner, maximum RC | at least +0.166 ns | +0.332 ns (release 1.0: +0.333 ns) |
-| Hold, fast corner, minimum RC, both modes | at least +0.034 ns | +0.044 ns (release 1.0: +0.044 ns) |
-| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged | unchanged, 3 removed cells listed |
-| Planted faults caught by the bench | 4 of 4 | 4 of 4 |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% | 27 of 30, 15 of 20; 98.0% lines, 95.9% branches |
-| Routing, DRC, LVS | clean, no waiver | 0 router violations, 0 DRC violations (SRAMs as black boxes), LVS passed |
+Release 1.1 on the repaired RTL is eco1-12 of rebuild-11, and it is **not
+signed off**. Sign-off's routing check and LVS found a Metal3 short
+(`net12030`, a held neighbour that a routing pass released, to
+`u_knee.ratio_held[14]`) and two Metal2 spacing faults beside the ECO's
+wires, each between a net routed again and a held one, as on the first
+release database (`runs/eco1-1.rst`). The three held nets are now listed in
+`eco/pass_done_w1c.released`; the ECO with that list has not been run. The
+sign-off run was stopped before its DRC ended, and `signoff/pending` lists
+the two failed groups. Its other groups that ran passed, `frozen` (7 of 7,
+the 2 removed gates excepted), `equiv`, `gatesim`, `slack`, `corners`,
+`coverage` and `mutants` among them, and every project check of release 1.1
+passed on eco1-12. The flow's timing of eco1-12 at the sign-off corners is
++0.388 ns of setup and +0.058 ns of hold, those of route-16. The ECO added 4
+cells, removed 2, moved and resized none, and routed again 11 nets whose
+pins changed, the 2 output nets of the removed gates and 5 released held
+neighbours (`eco.rpt`); sign-off's `goals` and `faults` groups did not run.
 
 ## Release 2.0
 
@@ -199,7 +186,6 @@ scripts keep their release 1.0 settings. The grade's patches are:
 | Patch | Change | Reason |
 |---|---|---|
 | `period.patch` | 7.5 and 15.0 ns in the constraints, design description and synthesis target | the grade |
-| `pins.patch` | every signal pin from `grade/release_pins.txt`, fixed before placement | drop-in pins, written from the release 1.0 database by `grade/release_pins.py` |
 | `bisect.patch` | each bisection step registers its decision with both outcomes, in copies of at most 8 loads | decision fan-out, finding G1 |
 | `output_buffer.patch` | only the head register's load follows `pix_out_ready`, in five copies | `pix_out_ready` port path (-0.50 ns on the release 1.0 layout at 7.5 ns) |
 | `inverse.patch` | both outcomes of the last step pass the inverse transform, selected ahead of P17 | worst path of the first grade placements |
@@ -207,7 +193,16 @@ scripts keep their release 1.0 settings. The grade's patches are:
 | `knee_state.patch` | the knee formed from the state register | knee unit, -0.27 ns at global placement |
 | `rebuffer.patch` | strings of rebuffer cells removed after the tree's repair, and the repair run again | a 45-cell string failed at global route |
 | `global_route.patch` | every net routed again ahead of the design repair after global route | the repair left a net one pin short (RSZ-0074) |
-| `clock_leaves.patch` | the clock ECO after routing delays a leaf's registers alone where its tree buffer drives more, from 0.24 ns before the latest register, and delays SRAM clock buffers more than 0.55 ns ahead of the register mean | register spread 0.403 ns on g133-route-5, from leaves delayed twice (`runs/grade-3.rst`) |
+| `rebuffer_route.patch` | strings of rebuffer cells from the repair at global route removed ahead of the detailed route, in a session of its own, and the repair run again | a 42-cell string before an upsampler register, -0.082 ns on g133-route-10 (`runs/repair-1.rst`); with it the flow stops in the repair after routing (EST-0104, g133-route-13), which is open |
+
+Release 2.0 has not been built to GDS from the repaired RTL. In rebuild-11
+the grade's flow (g133-route-10) missed setup by 0.082 ns at the slow
+corner, behind a string of 42 rebuffer cells from the repair at global
+route. `grade/rebuffer_route.patch` removes such strings ahead of the
+detailed route and repairs again, but the timing repair after routing then
+stopped with `EST-0104 inconsistent parasitics state` (g133-route-13), so
+`grade_flow` stands in `signoff/pending`. The figures below are those of the
+database signed off before the repairs, built from the RTL without them.
 
 Release 2.0 was built by rebuild-9, `make signoff HLR_RUN=rebuild-9
 SIGNOFF_ARGS=--record` on a clean checkout of commit 9caaa79 (grade flow
@@ -278,11 +273,10 @@ which the grade uses too. The patches are:
 
 | Patch | Change | Reason |
 |---|---|---|
-| `grade/pins.patch` | every signal pin from `grade/release_pins.txt`, fixed before placement | drop-in pins, as in release 2.0 |
 | `lp/clock_enable.patch` | a stage's data clock gate opens only when `advance` is high and a valid pixel enters it (64 gates, 2,683 flip-flops); the knee unit's pass datapath (515 flip-flops) is gated outside its pass by ten new gates | idle cycles, 40.5% of the workload run, clocked every register |
-| `grade/clock_leaves.patch` | the clock ECO after routing delays a leaf's registers alone where its tree buffer drives more, and delays SRAM clock buffers that are too early | leaves delayed twice on lp-route-1 (register spread 0.341 ns), as on the grade |
 | `lp/clock_tree.patch` | tree buffers sized after the tree: sg13g2_buf_8 above the leaves, each leaf the smallest buffer that meets 150 ps at the slow corner, a net slowed by the later edits sized up again; late clock gates take an earlier tree net; the ECO counts 0.11 ns a chain cell and sizes its SRAM chains | tree power (`runs/lp-1.rst`), late gates and short chains on lp-route-2 (`runs/lp-2.rst`) |
 | `lp/route_rules.patch` | slew and capacitance repaired on the routed design's extraction before the timing ECO | SRAM pin misses on lp-route-1 and lp-route-2 |
+| `lp/sram_late.patch` | an SRAM clock buffer less than 0.35 ns ahead of the register mean takes the tree net one level up in the ECO after routing | `u_stats.u_bank1` clock 0.284 ns ahead on lp-route-7 (`runs/repair-1.rst`) |
 
 The power of the runs so far is listed below, from sign-off's power check on
 the routed database of each run at the typical corner on the workload run.
@@ -294,37 +288,32 @@ the routed database of each run at the typical corner on the workload run.
 | lp-route-2 | 56ed7d9 | and clock enables | 17.21 | 20.06 | 7.90 | 6.02 | 51.18 |
 | lp-route-3 | dfc1e95 | and late gates, slew repair | 15.60 | 20.01 | 7.90 | 6.04 | 49.55 |
 | lp-route-4 | 1ca6b2e | and SRAM clock chains | 15.61 | 20.01 | 7.90 | 6.05 | 49.56 |
-| lp-route-6 (release run) | 9e2016c | the same, rebuilt from a clean checkout | 15.61 | 20.01 | 7.90 | 6.04 | 49.56 |
+| lp-route-6 | 9e2016c | the same, rebuilt from a clean checkout | 15.61 | 20.01 | 7.90 | 6.04 | 49.56 |
+| lp-route-8 (release run) | 08eeb07 | the same on the repaired RTL, and late SRAM clocks | 14.39 | 19.98 | 7.90 | 5.92 | 48.18 |
 
-![Routed layout of release 1.2, run lp-route-4](runs/lp-3.png)
-
-The picture shows lp-route-4, whose `6_final.odb` is byte-identical to that
-of the release run's lp-route-6, drawn as the picture at the top.
+![Routed layout of release 1.2, run lp-route-8](runs/lp-5.png)
 
 The targets and the results are listed below. They come from the release
-run rebuild-10 on commit 9e2016c (`runs/lp-4.rst`): its release 1.2 build
-lp-route-6, its sign-off lp-signoff-2, its project checks, and release-5,
-`signoff run signoff/ijssel_hlr_lp.toml --release` on the same build. Each
-figure equals that of lp-signoff-1 on lp-route-4 (`runs/lp-3.rst`), whose
-database is the same byte for byte.
+run rebuild-11 (`runs/repair-1.rst`): its release 1.2 build lp-route-8, its
+sign-off lp-signoff-4 and its project checks.
 
 | Target | Release 1.2 | Measured | Source |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` on `ijssel_hlr_lp`, and under `--release` | `SIGNOFF PASS ijssel_hlr_lp: 30 passed`; `--release`: 32 passed | lp-signoff-2, release-5 |
-| Power on the workload run | at most 60 mW | 49.56 mW | lp-signoff-2 |
-| Core clock, setup at slow corner | 8.333 ns | +0.097 ns worst slack (a `clk` to `axi_clk` path) | lp-signoff-2 |
-| Hold at fast corner | met | +0.035 ns worst slack | lp-signoff-2 |
-| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | lp-signoff-2 |
-| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL, gate simulation 24 of 24, RTL against netlist proved but for 3 of 16,720 points (random cycles), 4 of 4 faults caught | lp-signoff-2 |
-| Throughput, latency | 1 pixel per cycle, 22 cycles | 1.0, 22 | lp-signoff-2 |
-| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed | lp-signoff-2 |
-| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS shapes, equal | rebuild-10, `make lp-supply-pins` |
-| Starting utilization | at most 56% | 53.01% | rebuild-10, `make lp-utilization` |
-| Cells, die area, layers, DRC, LVS | at most 60,000; at most 2,040,000 um2; Metal1 to Metal5; clean | 45,472 after synthesis; 2,034,719 um2; DRC and LVS passed | lp-signoff-2 |
-| Static IR drop | 3% per rail | 0.32% (VDD), 0.30% (VSS) | lp-signoff-2 |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.272 ns (slow) and 0.110 ns (fast); SRAM pins 0.319 to 0.536 ns early; `axi_clk` within 0.043 ns; clock-pin slew 99.4 ps at typical | rebuild-10, `make lp-clock-report`; slew from lp-signoff-2 |
-| Stall paths | met at both corners, every clock gate enable included | 516 endpoints (73 gate enables), worst setup +2.179 ns, worst hold +0.126 ns | rebuild-10, `make lp-stall-paths` (`runs/lp-4-stall-paths.txt`) |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.99% lines, 95.95% branches; 28 of 30, 15 of 20 | lp-signoff-2; survivors in `runs/mutants-3.rst` |
+| Sign-off | `SIGNOFF PASS` on `ijssel_hlr_lp` | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | lp-signoff-4 |
+| Power on the workload run | at most 60 mW | 48.18 mW | lp-signoff-4 |
+| Core clock, setup at slow corner | 8.333 ns | +0.450 ns worst slack | lp-signoff-4 |
+| Hold at fast corner | met | +0.041 ns worst slack | lp-signoff-4 |
+| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | lp-signoff-4 |
+| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL, gate simulation 24 of 24, RTL against netlist passed (`equiv`, `rtl`), 4 of 4 faults caught | lp-signoff-4 |
+| Throughput, latency | 1 pixel per cycle, 22 cycles | 1.0, 22 | lp-signoff-4 |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed against route-16 | lp-signoff-4 |
+| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS shapes, equal | rebuild-11, `make lp-supply-pins` |
+| Starting utilization | at most 56% | 53.04% | rebuild-11, `make lp-utilization` |
+| Cells, die area, layers, DRC, LVS | at most 60,000; at most 2,040,000 um2; Metal1 to Metal5; clean | 45,602 after synthesis; 2,034,719 um2; DRC (with the kit's extra rules) and LVS passed | lp-signoff-4 |
+| Static IR drop | 3% per rail | 0.39% (VDD), 0.34% (VSS) | lp-signoff-4 |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.257 ns (slow) and 0.114 ns (fast); SRAM pins 0.435 to 0.531 ns early; `axi_clk` within 0.055 ns; clock-pin slew 105.0 ps at typical | rebuild-11, `make lp-clock-report` |
+| Stall paths | met at both corners, every clock gate enable included | 516 endpoints, worst setup +2.329 ns, worst hold +0.094 ns | rebuild-11, `make lp-stall-paths` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.98% lines, 95.94% branches; 28 of 30, 15 of 20 | lp-signoff-4; survivors in `runs/mutants-3.rst` |
 
 `scripts/power_breakdown.py` writes the breakdown tables of a sign-off power
 run from its instance table, and `scripts/power_estimate.tcl` estimates the
