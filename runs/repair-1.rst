@@ -79,8 +79,10 @@ in ``release-1.0-odb.sha256``.
 
 A single ``make signoff`` on a clean checkout of c0eb1bf was not run, so the
 rebuild of these databases in one command is not shown. The SHA-256 of
-route-16's and g133-route-12's ``6_final.odb`` are recorded in
-``release-1.0-odb.sha256`` and ``release-2.0-odb.sha256`` for the next one.
+route-16's ``6_final.odb`` is recorded in ``release-1.0-odb.sha256`` for the
+next one; ``release-2.0-odb.sha256`` kept the grade database of rebuild-9,
+as the one grade run of rebuild-11 that reached GDS, g133-route-10,
+missed setup (``repair-2.rst`` continues).
 
 3. Runs that failed
 ===================

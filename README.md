@@ -192,8 +192,8 @@ scripts keep their release 1.0 settings. The grade's patches are:
 | `entry_test.patch` | step 0's limit tests as one carry-save sum | step 0, -0.16 ns at global placement |
 | `knee_state.patch` | the knee formed from the state register | knee unit, -0.27 ns at global placement |
 | `rebuffer.patch` | strings of rebuffer cells removed after the tree's repair, and the repair run again | a 45-cell string failed at global route |
-| `global_route.patch` | every net routed again ahead of the design repair after global route | the repair left a net one pin short (RSZ-0074) |
-| `rebuffer_route.patch` | strings of rebuffer cells from the repair at global route removed ahead of the detailed route, in a session of its own, and the repair run again | a 42-cell string before an upsampler register, -0.082 ns on g133-route-10 (`runs/repair-1.rst`); with it the flow stops in the repair after routing (EST-0104, g133-route-13), which is open |
+| `global_route.patch` | every net routed again ahead of the design repair after global route, and ahead of the design-rule repair after detailed route | the repair left a net one pin short (RSZ-0074); after routing, the timing ECO's incremental route left a net two loads short (RSZ-0074, g133-route-14) |
+| `rebuffer_route.patch` | strings of rebuffer cells from the repair at global route removed, the nets routed again and the repair run again, in a make step of its own between global and detailed route (`flow/grt_strings.tcl`) | a 42-cell string before an upsampler register, -0.082 ns on g133-route-10; as a hook of the detailed route it left estimated parasitics that stopped the timing ECO after routing (EST-0104, g133-route-13) |
 
 Release 2.0 has not been built to GDS from the repaired RTL. In rebuild-11
 the grade's flow (g133-route-10) missed setup by 0.082 ns at the slow
