@@ -67,6 +67,8 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-16   d200d69   finish (GDS) +0.388 (8) 0.000 (8) +0.058(8) 0          0 (2)     1.048
    signoff-13 c0eb1bf   sign-off     +0.388 (4) 0.000 (4) +0.058    0          0 (6)     1.187 (7)
    eco1-12    c0eb1bf   stopped      not read   not read  not read  0          3 (11)    not read
+   eco1-13    7ee86de   stopped      not read   not read  not read  0          2 (12)    not read
+   eco1-14    14d84cc   sign-off     +0.388 (4) 0.000 (4) +0.058    0          0 (6)     1.187 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same
@@ -139,6 +141,10 @@ Note (11): sign-off's routing check on the ECO database of eco1-12: one
 Metal3 short and two Metal2 spacing faults beside the ECO's wires, the short
 also failing LVS; the run was stopped before its DRC ended
 (``repair-1.rst``).
+
+Note (12): sign-off's routing check on the ECO database of eco1-13: two
+Metal2 spacing markers at one place between a released and a held net; LVS
+passed, and the run was stopped before its DRC (``repair-2.rst``).
 
 Note (2): the detailed router's own count (DRT-0199). Neither sign-off DRC nor
 sign-off timing has been run on route-1 or route-2. The RTL of route-1 is

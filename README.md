@@ -38,7 +38,7 @@ results are listed below.
 | Release | Database | Sign-off | Result | Setup | Hold |
 |---|---|---|---|---|---|
 | 1.0 | route-16 | signoff-13 | `SIGNOFF PASS ijssel_hlr: 29 passed` | +0.388 ns | +0.058 ns |
-| 1.1 | eco1-12 | eco1-12, stopped | routing and LVS failed (1 short, 2 spacing faults) | +0.388 ns (flow) | +0.058 ns (flow) |
+| 1.1 | eco1-14 | eco1-14 | `SIGNOFF PASS ijssel_hlr_eco1: 31 passed` | +0.388 ns | +0.058 ns |
 | 1.2 (power) | lp-route-8 | lp-signoff-4 | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | +0.450 ns | +0.041 ns |
 | 2.0 (7.5 ns) | none | not run | flow stopped in the repair after routing (g133-route-13) | -0.082 ns without the string repair (g133-route-10, flow) | +0.037 ns (g133-route-10, flow) |
 
@@ -147,22 +147,19 @@ catch. `make eco-handoff` writes its views to `build/handoff-eco1`.
 The picture shows the ECO of run eco1-5 on an earlier release database; the
 ECO on route-16 copies the same four cells and removes two gates.
 
-Release 1.1 on the repaired RTL is eco1-12 of rebuild-11, and it is **not
-signed off**. Sign-off's routing check and LVS found a Metal3 short
-(`net12030`, a held neighbour that a routing pass released, to
-`u_knee.ratio_held[14]`) and two Metal2 spacing faults beside the ECO's
-wires, each between a net routed again and a held one, as on the first
-release database (`runs/eco1-1.rst`). The three held nets are now listed in
-`eco/pass_done_w1c.released`; the ECO with that list has not been run. The
-sign-off run was stopped before its DRC ended, and `signoff/pending` lists
-the two failed groups. Its other groups that ran passed, `frozen` (7 of 7,
-the 2 removed gates excepted), `equiv`, `gatesim`, `slack`, `corners`,
-`coverage` and `mutants` among them, and every project check of release 1.1
-passed on eco1-12. The flow's timing of eco1-12 at the sign-off corners is
-+0.388 ns of setup and +0.058 ns of hold, those of route-16. The ECO added 4
-cells, removed 2, moved and resized none, and routed again 11 nets whose
-pins changed, the 2 output nets of the removed gates and 5 released held
-neighbours (`eco.rpt`); sign-off's `goals` and `faults` groups did not run.
+Release 1.1 on the repaired RTL is eco1-14, the ECO on route-16, and it is
+**signed off**: `signoff run signoff/ijssel_hlr_eco1.toml -j 8 --record`
+gave `SIGNOFF PASS ijssel_hlr_eco1: 31 passed`, with +0.388 ns of setup,
++0.058 ns of hold, 78.7 mW, a static drop of 0.35% (VDD) and 0.34% (VSS),
+0 DRC violations with the kit's extra rules, LVS passed and `frozen`
+unchanged but for the 2 removed gates (`runs/repair-2.rst`). The ECO added 4
+cells, removed 2, moved and resized none, and routed again 22 nets by
+sign-off's count. The router holds spacing to fixed shapes less strictly
+than sign-off, as found on the first release database
+(`runs/eco1-1.rst`), so `eco/pass_done_w1c.released` names the held nets
+that sign-off found beside the ECO's wires on eco1-12 and eco1-13, which
+are then routed again from the first pass. Every project check of release
+1.1 passed on eco1-14.
 
 ## Release 2.0
 
@@ -192,7 +189,7 @@ scripts keep their release 1.0 settings. The grade's patches are:
 | `entry_test.patch` | step 0's limit tests as one carry-save sum | step 0, -0.16 ns at global placement |
 | `knee_state.patch` | the knee formed from the state register | knee unit, -0.27 ns at global placement |
 | `rebuffer.patch` | strings of rebuffer cells removed after the tree's repair, and the repair run again | a 45-cell string failed at global route |
-| `global_route.patch` | every net routed again ahead of the design repair after global route, and ahead of the design-rule repair after detailed route | the repair left a net one pin short (RSZ-0074); after routing, the timing ECO's incremental route left a net two loads short (RSZ-0074, g133-route-14) |
+| `global_route.patch` | every net routed again ahead of the design repair after global route; after detailed route, the design rules repaired on the extracted parasitics instead of global routes | the repair left a net one pin short (RSZ-0074); after routing the repair on global routes stopped on RSZ-0074 on g133-route-14 and, with every net routed again first, on g133-route-15 |
 | `rebuffer_route.patch` | strings of rebuffer cells from the repair at global route removed, the nets routed again and the repair run again, in a make step of its own between global and detailed route (`flow/grt_strings.tcl`) | a 42-cell string before an upsampler register, -0.082 ns on g133-route-10; as a hook of the detailed route it left estimated parasitics that stopped the timing ECO after routing (EST-0104, g133-route-13) |
 
 Release 2.0 has not been built to GDS from the repaired RTL. In rebuild-11
