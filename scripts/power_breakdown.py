@@ -138,6 +138,7 @@ clock_cells = {}
 register_sinks = {}
 macro_sinks = {}
 other_sinks = []
+antenna_masters = set()
 children = collections.defaultdict(list)
 depth = {}
 
@@ -168,7 +169,9 @@ for port in CLOCK_PORTS:
                 if out is not None:
                     queue.append((out, name, below, step + 1))
             elif master(inst).startswith("sg13g2_antenna"):
-                # Antenna diodes on clock nets draw no power of their own
+                # Antenna diodes on clock nets draw no power of their own,
+                # but their pins load the net
+                antenna_masters.add(master(inst))
                 continue
             else:
                 other_sinks.append(f"{name}/{pin}")
@@ -421,7 +424,7 @@ def energy(model, load):
 
 
 clock_masters = {master(instances[name]) for name in clock_cells} | {master(instances[name]) for name in register_sinks}
-standard = liberty_cells(args.liberty, sorted(clock_masters | set(SIZES)))
+standard = liberty_cells(args.liberty, sorted(clock_masters | antenna_masters | set(SIZES)))
 models = {size: buffer_model(standard[size]) for size in SIZES}
 
 sizing = None
