@@ -530,42 +530,45 @@ constraints.
 ---------------------
 
 The grade's clock trees follow section 5 with the arrivals listed below,
-from the clock report on the flow's extraction of g133-route-8. The
-``clk`` registers spread over 0.269 ns at the slow corner and 0.114 ns
-at the fast one, the SRAM clock pins come 0.430 to 0.543 ns ahead of the
-register mean at the slow corner, and the ``axi_clk`` registers arrive
-within 0.027 ns of the ``clk`` registers. The clock ECO after routing
-balances the leaves and SRAM clock pins as in release 1.0, and on
-g133-route-8 it delays four SRAM clock buffers and puts a sg13g2_buf_8
-ahead of the registers of 347 leaves.
+from the clock report on the flow's extraction of g133-route-16, the
+grade's database on the repaired RTL. The ``clk`` registers spread over
+0.265 ns at the slow corner and 0.134 ns at the fast one, the SRAM clock
+pins come 0.387 to 0.441 ns ahead of the register mean at the slow corner
+(0.407 ns on the mean), and the ``axi_clk`` registers arrive within 0.044
+ns of the ``clk`` registers. The clock ECO after routing balances the
+leaves and SRAM clock pins as in release 1.0, and on g133-route-16 it
+delays 179 leaves by 181 cells, 67 of them ahead of their registers only,
+and five SRAM clock buffers by one cell each.
 
-.. table:: Clock insertion delay of the grade in ns (g133-route-8)
+.. table:: Clock insertion delay of the grade in ns (g133-route-16)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
    ================== ======= ======================== ========================
-   clk registers      5351    2.379 / 2.469 / 2.648    1.020 / 1.061 / 1.134
-   clk SRAM pins      7       1.926 / 1.985 / 2.039    0.817 / 0.846 / 0.880
-   clk gates          87      1.320 / 1.767 / 2.100    0.566 / 0.758 / 0.896
-   axi_clk registers  102     2.453 / 2.456 / 2.461    1.085 / 1.088 / 1.092
+   clk registers      5351    2.274 / 2.382 / 2.538    0.964 / 1.013 / 1.098
+   clk SRAM pins      7       1.941 / 1.975 / 1.995    0.822 / 0.829 / 0.839
+   clk gates          87      1.321 / 1.730 / 2.019    0.544 / 0.725 / 0.847
+   axi_clk registers  102     2.383 / 2.391 / 2.401    1.051 / 1.056 / 1.066
    ================== ======= ======================== ========================
 
 The worst slacks of the grade's sign-off are listed below.
 
-.. table:: Worst slack of the grade (g133-2, g133-route-8)
+.. table:: Worst slack of the grade (g133-4, g133-route-16)
 
    ================================ ========== ==========
    Check                            Slow, max  Fast, min
                                     RC         RC
    ================================ ========== ==========
-   Setup, functional                +0.319 ns  +1.876 ns
-   Hold, functional                 +0.179 ns  +0.040 ns
-   Hold, scan shift                 +0.179 ns  +0.040 ns
+   Setup, functional                +0.304 ns  +1.943 ns
+   Hold, functional                 +0.089 ns  +0.018 ns
+   Hold, scan shift                 +0.089 ns  +0.018 ns
    ================================ ========== ==========
 
-The hold slack at the fast corner is 0.018 ns below release 1.0's. The
-power on the workload run is 98.0 mW, above the plan's estimate of about
-87 mW, and the static drop is 0.33% of the supply.
+The hold slack at the fast corner is 0.040 ns below release 1.0's, on the
+same kind of path: from the knee unit's smoothed state register
+(``u_knee.state_new``) into the write data of the knee table SRAM. The
+power on the workload run is 94.3 mW, above the plan's estimate of about
+87 mW, and the static drop is 0.38% of the supply on each rail.
 
 13. Power recovery at 120 MHz (release 1.2)
 ===========================================

@@ -102,6 +102,10 @@ were made in the work tree with the grade patches named in their record
    g133-route-11 c383afd   global route crashed     n/a       n/a       n/a        n/a       1.077
    g133-route-12 d07b4c4   global route crashed     n/a       n/a       n/a        n/a       1.077
    g133-route-13 f0ab143   detail route stopped     n/a       n/a       n/a        n/a       1.077
+   g133-route-14 (13)      detail route stopped     n/a       n/a       n/a        n/a       1.077
+   g133-route-15 14d84cc   detail route stopped     n/a       n/a       n/a        n/a       1.077
+   g133-route-16 bf6aa79   finish (GDS) +0.304 (8) 0.000 (8) +0.018(8) 0          0 (2)     1.077
+   g133-4        bf6aa79   sign-off     +0.304 (4) 0.000 (4) +0.018    0          0 (6)     1.235 (7)
    ============= ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 1.2 are listed below in the same form, at 8.333 ns,
@@ -145,6 +149,10 @@ also failing LVS; the run was stopped before its DRC ended
 Note (12): sign-off's routing check on the ECO database of eco1-13: two
 Metal2 spacing markers at one place between a released and a held net; LVS
 passed, and the run was stopped before its DRC (``repair-2.rst``).
+
+Note (13): the clone at 7ee86de with ``grade/rebuffer_route.patch`` of
+14d84cc; g133-route-14 to g133-route-16 resumed from g133-route-13's global
+route (``repair-2.rst``).
 
 Note (2): the detailed router's own count (DRT-0199). Neither sign-off DRC nor
 sign-off timing has been run on route-1 or route-2. The RTL of route-1 is

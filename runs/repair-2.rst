@@ -125,12 +125,109 @@ from the same step, and the repair stopped on another net:
      1 pins, expected 2
 
 The grade's design rules after routing are now repaired on the extracted
-parasitics, as sign-off extracts them (g133-route-16); the nets that the
-ECO adds have no wire while it runs.
+parasitics, as sign-off extracts them; the nets that the ECO adds have no
+wire while it runs.
 
-G133-ROUTE-16
+g133-route-16 ran from the same step. The ECO after routing
+(``5_eco.rpt``) found setup met and 6 fast-corner hold endpoints failing on
+the extraction, delayed 179 clock leaves by 181 cells and 5 SRAM clock
+buffers by one cell each, repaired hold with 4 buffers, and then repaired 3
+slew, 5 fanout and 8 capacitance violations with 14 buffers:
+
+.. code-block:: text
+
+   ECO: 190 cells added or resized for timing, 333 nets on them routed again
+   ECO: 14 cells added or resized for design rules, 27 nets on them routed again
+   routed                   slow  setup    0.301 ns      0 failing endpoints
+   routed                   fast  hold    -0.016 ns      6 failing endpoints
+   repaired, new nets estimated slow  setup    0.292 ns      0 failing endpoints
+   repaired, new nets estimated fast  hold     0.056 ns      0 failing endpoints
+
+The detailed route ended with 0 violations, and the flow's timing at the
+sign-off corners (``make corners``) is:
+
+.. code-block:: text
+
+   final func               slow  setup    0.304 ns      0 failing endpoints
+   final func               fast  hold     0.018 ns      0 failing endpoints
+   final shift              fast  hold     0.018 ns      0 failing endpoints
+
+The fast-corner hold fell from +0.056 ns on the ECO's estimate to +0.018
+ns once the new nets were routed and extracted. The SHA-256 of its
+``6_final.odb`` (``0cbcbed0...``) is recorded in ``release-2.0-odb.sha256``.
+
+.. image:: grade-5.png
+
+Its sign-off, g133-4 (``signoff run signoff/ijssel_hlr_133.toml -j 7
+--record`` at bf6aa79's inputs), gave:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 246 s
+   PASS  routing      6 of 6 items passed, 660 s
+   PASS  ir           2 of 2 items passed, 789 s
+   PASS  lvs          12 of 12 items passed, 1079 s
+   PASS  mutants      2 of 2 items passed, 1209 s
+   PASS  drc          3 of 3 items passed, 3412 s
+   PASS  faults       4 of 4 items passed, 130 s
+   SIGNOFF PASS ijssel_hlr_133: 31 passed; not applicable: rebuilt, levels, record
+
+.. table:: Sign-off of release 2.0
+
+   ====================== ==========================================
+   Figure                 g133-4
+   ====================== ==========================================
+   Setup slack (ns)       +0.304 (``u_stats.u_bank0`` read data into
+                          ``u_stats.capture``)
+   Hold slack (ns)        +0.018, fast corner, both modes
+                          (``u_knee.state_new[3]`` into the knee
+                          table SRAM's ``A_DIN[3]``)
+   Power (mW)             94.32
+   Static drop (%)        0.377 (VDD), 0.381 (VSS)
+   Cells after synthesis  46,944
+   Coverage               98.99% lines, 97.02% branches
+   Mutants                28 of 30, 15 of 20 in control
+   ====================== ==========================================
+
+``frozen`` found no change of ports, pins, pin order or outline against
+route-16, DRC ran with the kit's extra rules, and ``record`` wrote the
+figures to ``signoff.csv``. The grade's 11 project checks
+(``scripts/signoff.sh``, the ``grade_*`` steps) ran on g133-route-16 beside
+the sign-off, the stall paths on its extraction, and all passed, those on
+bad inputs by seeing their check fail:
+
+.. code-block:: text
+
+   clock report, g133-route-16 (slow)
+   axi_clk/register    102    2.383    2.391    2.401    0.018
+   clk/register     5351    2.274    2.382    2.538    0.265
+   clk/sram            7    1.941    1.975    1.995    0.054
+   SRAM clock pins early by 0.407 ns
+   utilization 54.57 % (at most 56)
+   stall paths (slow): 548 endpoints, 0 with negative slack
+   stall paths (fast): 548 endpoints, 0 with negative slack
+   supply pins match (47 VDD, 49 VSS TopMetal1 shapes)
+
+``repair-2-stall-paths.txt`` is an excerpt of the stall path report. Its
+worst setup, +0.680 ns at ``u_rolloff.u_gate_p7_pass``, is 1.9 ns below
+that of g133-route-8 before the repairs.
 
 4. Still open
 =============
 
-STILL OPEN
+- ``make signoff`` was not run as one command on a clean checkout on the
+  repaired RTL, and no ``--release`` run was made on these builds. Each
+  release was built stage by stage as recorded here and in
+  ``repair-1.rst``; g133-route-16 resumed from the global route of
+  g133-route-13, whose inputs are unchanged since.
+- Release 2.0 keeps +0.018 ns of hold at the fast corner, and its stall
+  paths +0.680 ns of setup at the slow corner (``u_rolloff.u_gate_p7_pass``),
+  against +2.593 ns on g133-route-8.
+- The ECO's router holds spacing to fixed shapes less strictly than
+  sign-off, so each held net that sign-off finds beside the ECO's wires is
+  added to ``eco/pass_done_w1c.released`` by hand; a new release database
+  can need more.
+- ``scripts/power_breakdown.py`` stopped on an antenna diode on a clock net
+  in its sizing table as well; with the diode's Liberty read (6805d22) it ran
+  on route-16 and lp-route-8 and gave the Integration Notes' group figures.
+  No breakdown of g133-route-16 was made.

@@ -25,20 +25,20 @@ ijssel_hlr_133,bench_frames_end_ns,464306
 ijssel_hlr_133,bench_frames_start_ns,108561
 ijssel_hlr_133,bench_latency_cycles,22
 ijssel_hlr_133,bench_pixels_per_cycle,1
-ijssel_hlr_133,cell_area_um2,813060
+ijssel_hlr_133,cell_area_um2,806419
 ijssel_hlr_133,core_area_um2,1.9864e+06
 ijssel_hlr_133,die_area_um2,2.03472e+06
-ijssel_hlr_133,excepted_endpoints,10
+ijssel_hlr_133,excepted_endpoints,8
 ijssel_hlr_133,exceptions,10
-ijssel_hlr_133,hold_slack_ns,0.039777
+ijssel_hlr_133,hold_slack_ns,0.018474
 ijssel_hlr_133,latency_margin_cycles,6
 ijssel_hlr_133,max_delays_ns,22.5
 ijssel_hlr_133,period_ns,7.5
-ijssel_hlr_133,power_mw,98.0375
-ijssel_hlr_133,setup_slack_ns,0.319091
-ijssel_hlr_133,synth_cells,46978
-ijssel_hlr_133,timed_endpoints,27720
-ijssel_hlr_133,wire_length_um,2.44806e+06
+ijssel_hlr_133,power_mw,94.3191
+ijssel_hlr_133,setup_slack_ns,0.30371
+ijssel_hlr_133,synth_cells,46944
+ijssel_hlr_133,timed_endpoints,27719
+ijssel_hlr_133,wire_length_um,2.45278e+06
 ijssel_hlr_eco1,bench_bisection_steps,6
 ijssel_hlr_eco1,bench_cycles,61971
 ijssel_hlr_eco1,bench_frames_end_ns,515875

@@ -18,50 +18,43 @@ green, and the pins on their sides.
 
 ## Status
 
-Releases 1.0 and 1.2 are **signed off** on the RTL of commit c0eb1bf, which
-carries two repairs (below). Release 1.1, the ECO on release 1.0, is **not
-signed off** on it: sign-off found a short and two spacing faults beside the
-ECO's wires. Release 2.0, the 7.5 ns grade, is **not signed off** on it
-either: its flow stops in the timing repair after routing. Both stand in
-`signoff/pending` (`runs/repair-1.rst`). The databases of releases 1.1 and
-2.0 signed off in rebuild-10 (eco1-10 and g133-route-9) still carry both
-faults.
+All four releases are **signed off** on the RTL of commit c0eb1bf, which
+carries two repairs (`runs/repair-1.rst`): release 1.0, its ECO release 1.1,
+release 1.2 for power and release 2.0, the 7.5 ns grade.
 
-The release run rebuild-11 (`runs/repair-1.rst`) ran the stages of `make
-signoff` one by one in one build folder at their thread counts (8, and 7
-for the grade): release 1.0 to GDS, the release 1.1 ECO on its database,
-and releases 2.0 and 1.2 in their patched copies. The flows ran at the
-commits named in the run table, whose build inputs equal those of c0eb1bf
-for each release, and the sign-off runs and project checks at c0eb1bf. The
-results are listed below.
+The release run rebuild-11 ran the stages of `make signoff` one by one in one
+build folder at their thread counts (8, and 7 for the grade): release 1.0 to
+GDS, the release 1.1 ECO on its database, and releases 2.0 and 1.2 in their
+patched copies (`runs/repair-1.rst`, continued for releases 1.1 and 2.0 in
+`runs/repair-2.rst`). The flows ran at the commits named in the run table,
+and for each release its build inputs equal those of the commit that
+carries this README. The results are listed below.
 
 | Release | Database | Sign-off | Result | Setup | Hold |
 |---|---|---|---|---|---|
 | 1.0 | route-16 | signoff-13 | `SIGNOFF PASS ijssel_hlr: 29 passed` | +0.388 ns | +0.058 ns |
 | 1.1 | eco1-14 | eco1-14 | `SIGNOFF PASS ijssel_hlr_eco1: 31 passed` | +0.388 ns | +0.058 ns |
 | 1.2 (power) | lp-route-8 | lp-signoff-4 | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | +0.450 ns | +0.041 ns |
-| 2.0 (7.5 ns) | none | not run | flow stopped in the repair after routing (g133-route-13) | -0.082 ns without the string repair (g133-route-10, flow) | +0.037 ns (g133-route-10, flow) |
+| 2.0 (7.5 ns) | g133-route-16 | g133-4 | `SIGNOFF PASS ijssel_hlr_133: 31 passed` | +0.304 ns | +0.018 ns |
 
-Every project check of `make signoff` passed on the databases of releases
-1.0, 1.1 and 1.2 (33 steps), those on bad inputs by seeing their check fail;
-the grade's 11 steps did not run. The database of release 1.0 is recorded in
-`runs/release-1.0-odb.sha256`. `runs/release-2.0-odb.sha256` still holds the
-grade database of rebuild-9, built from the RTL before the repairs, so `make
-signoff`'s `grade_db` step fails until the grade is rebuilt. `make signoff`
-was not run as one command on a clean checkout of c0eb1bf, so the rebuild of
-these databases in one command is not shown for this RTL.
+Every project check of `make signoff` passed on the four databases (33 steps
+on releases 1.0, 1.1 and 1.2, 11 on release 2.0), those on bad inputs by
+seeing their check fail. The databases of releases 1.0 and 2.0 are recorded
+in `runs/release-1.0-odb.sha256` and `runs/release-2.0-odb.sha256`. `make
+signoff` was not run as one command on a clean checkout on this RTL, so the
+rebuild of these databases in one command is not shown for it; the flows
+ran stage by stage as the run records say.
 
 Listed as weaknesses: the delay chains that the clock ECO after routing
 adds to the tree of release 1.2, which the plan wanted few of (not counted
 on lp-route-8); the small hold margins (+0.041 ns on release 1.2); no bench
 frame with `CTRL.PASS_EN` clear; and `tests/cases/gamut`, which the bench
 streams only as the first three frames of `tests/cases/knee_round`, because
-sign-off allows twelve bench runs. `scripts/power_breakdown.py` stopped on
-an antenna diode on a clock net of both new databases until it passed over
-such diodes, so the breakdowns of the Integration Notes (sections 9 and
-13.3) were made before that change.
+sign-off allows twelve bench runs. Release 2.0's fast-corner hold margin is
+small (+0.018 ns), and its stall paths keep +0.680 ns of setup at the slow
+corner, against +2.593 ns on the layout before the repairs.
 
-Releases 1.0, 1.1 and 1.2 contain the two RTL repairs of commit 0fa83bd.
+All four releases contain the two RTL repairs of commit 0fa83bd.
 The frame-store pass-through's valid stages have no reset, so the chip's bus passes every
 word in a core reset too, and the knee ceiling is Yb + rnd(Mb, 1). The
 locked frame-store check fails in every bench run on the RTL before the
@@ -192,53 +185,44 @@ scripts keep their release 1.0 settings. The grade's patches are:
 | `global_route.patch` | every net routed again ahead of the design repair after global route; after detailed route, the design rules repaired on the extracted parasitics instead of global routes | the repair left a net one pin short (RSZ-0074); after routing the repair on global routes stopped on RSZ-0074 on g133-route-14 and, with every net routed again first, on g133-route-15 |
 | `rebuffer_route.patch` | strings of rebuffer cells from the repair at global route removed, the nets routed again and the repair run again, in a make step of its own between global and detailed route (`flow/grt_strings.tcl`) | a 42-cell string before an upsampler register, -0.082 ns on g133-route-10; as a hook of the detailed route it left estimated parasitics that stopped the timing ECO after routing (EST-0104, g133-route-13) |
 
-Release 2.0 has not been built to GDS from the repaired RTL. In rebuild-11
-the grade's flow (g133-route-10) missed setup by 0.082 ns at the slow
-corner, behind a string of 42 rebuffer cells from the repair at global
-route. `grade/rebuffer_route.patch` removes such strings ahead of the
-detailed route and repairs again, but the timing repair after routing then
-stopped with `EST-0104 inconsistent parasitics state` (g133-route-13), so
-`grade_flow` stands in `signoff/pending`. The figures below are those of the
-database signed off before the repairs, built from the RTL without them.
-
-Release 2.0 was built by rebuild-9, `make signoff HLR_RUN=rebuild-9
-SIGNOFF_ARGS=--record` on a clean checkout of commit 9caaa79 (grade flow
-g133-route-8, sign-off g133-2), which gave `SIGNOFF PASS ijssel_hlr_133: 31
-passed`, and every project check passed on the grade's database, so the
-grade is **signed off**. `signoff run signoff/ijssel_hlr_133.toml --release`
-on the same build (release-4) gave `SIGNOFF PASS ijssel_hlr_133: 32
-passed`. The earlier release run rebuild-7 (commit 2ca8f61, g133-1) passed
-sign-off but missed the clock plan in the project's clock report.
-The targets and the results are listed below.
+Release 2.0 on the repaired RTL is g133-route-16, and it is **signed off**:
+`signoff run signoff/ijssel_hlr_133.toml -j 7 --record` (g133-4) gave
+`SIGNOFF PASS ijssel_hlr_133: 31 passed`, and every project check of the grade passed on its database
+(`runs/repair-2.rst`). It resumed from the global route of g133-route-13,
+run in rebuild-11 with the same inputs. The targets and the results are
+listed below.
 
 | Target | Release 2.0 | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner, maximum RC | 7.5 ns | +0.319 ns worst slack, both modes | g133-2 |
-| Hold at fast corner, minimum RC | met | +0.040 ns worst slack, both modes | g133-2 |
-| AXI clock | 15.0 ns, timed with `clk` | `axi_clk` registers 0.013 ns before `clk` registers (slow), 0.027 ns after (fast) | g133-route-8, `make grade-clock-report` |
-| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | g133-2 |
-| Function | release 1.1's, bit-exact | 12 bench runs pass on RTL, gate simulation passes, 4 of 4 planted faults caught | g133-2 |
-| Throughput, latency | 1 pixel per cycle, 22 cycles constant | 1.0, 22 | g133-2 |
-| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` ports, pins, pin order, outline: 0 changes | g133-2 |
-| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS TopMetal1 shapes, equal to release 1.0's | g133-route-8, `make grade-supply-pins` |
-| Starting utilization | at most 56% (release 1.0: 53.07%) | 54.56% | g133-route-8, `make grade-utilization` |
-| Cells, die area | at most 60,000; at most 2,040,000 um2 | 46,978 after synthesis; 2,034,719 um2 | g133-2 |
-| Layers, DRC, LVS | signals on Metal1 to Metal5, clean, no waiver | 0 router violations, 0 DRC violations (SRAMs as black boxes), LVS passed | g133-2 |
-| Static IR drop | 3% per rail | 0.33% at 98.0 mW on the workload run | g133-2 |
-| Stall paths | met at both corners, no exception | 548 endpoints, worst setup +2.593 ns (slow), worst hold +0.191 ns (fast), sign-off extraction | g133-route-8, `runs/grade-3-stall-paths.txt` |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns | register spread 0.269 ns (slow) and 0.114 ns (fast); SRAM pins 0.430 to 0.543 ns early (0.485 ns on the mean); `axi_clk` within 0.027 ns | g133-route-8, `make grade-clock-report` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.0% lines, 97.0% branches; 28 of 30, 15 of 20 | g133-2 |
+| Core clock, setup at slow corner, maximum RC | 7.5 ns | +0.304 ns worst slack, both modes | g133-4 |
+| Hold at fast corner, minimum RC | met | +0.018 ns worst slack, both modes | g133-4 |
+| AXI clock | 15.0 ns, timed with `clk` | `axi_clk` registers 0.009 ns after `clk` registers (slow), 0.044 ns after (fast) | g133-route-16, `make grade-clock-report` |
+| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | g133-4 |
+| Function | release 1.1's, bit-exact | 12 bench runs pass on RTL, gate simulation passes, 4 of 4 planted faults caught | g133-4 |
+| Throughput, latency | 1 pixel per cycle, 22 cycles constant | 1.0, 22 | g133-4 |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` ports, pins, pin order, outline: 0 changes | g133-4 |
+| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS TopMetal1 shapes, equal to release 1.0's | g133-route-16, `make grade-supply-pins` |
+| Starting utilization | at most 56% (release 1.0: 53.02%) | 54.57% | g133-route-16, `make grade-utilization` |
+| Cells, die area | at most 60,000; at most 2,040,000 um2 | 46,944 after synthesis; 2,034,719 um2 | g133-4 |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean, no waiver | 0 router violations, 0 DRC violations with the kit's deck and its extra rules (SRAMs as black boxes), LVS passed | g133-4 |
+| Static IR drop | 3% per rail | 0.38% (VDD) and 0.38% (VSS) at 94.3 mW on the workload run | g133-4 |
+| Stall paths | met at both corners, no exception | 548 endpoints, worst setup +0.680 ns (slow), worst hold +0.175 ns (fast), sign-off extraction | g133-route-16, `runs/repair-2-stall-paths.txt` |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns | register spread 0.265 ns (slow) and 0.134 ns (fast); SRAM pins 0.387 to 0.441 ns early (0.407 ns on the mean); `axi_clk` within 0.044 ns | g133-route-16, `make grade-clock-report` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.0% lines, 97.0% branches; 28 of 30, 15 of 20 | g133-4 |
 
 The survivors are those of release 1.1 (`runs/mutants-2.rst`) less the step 0
-accumulator bit, which the bisection patch removed. The RTL comparison proves
-17,719 of 17,722 compare points, the other three (bit 25 of `p21_product` in
-each encoder lane) resting on 20,000 random cycles, as in release 1.1. The
-power is above the plan's estimate of about 87 mW. The records are
-`runs/grade-1.rst` (the placements that judged each patch),
-`runs/grade-2.rst` (the release runs up to rebuild-7) and `runs/grade-3.rst`
-(the clock ECO and the release run rebuild-9).
+accumulator bit, which the bisection patch removed. The comparison of the
+routed netlist with the RTL proves 5,454 of 5,457 registers' next states and
+every output; the other three rest on 64 random runs of 20,000 cycles with no
+difference. The worst hold, +0.018 ns at the fast corner, is on the path from
+the knee unit's smoothed state register into the knee table SRAM's write
+data, as in release 1.0. The power is above the plan's estimate of about 87
+mW. The records are `runs/grade-1.rst` (the placements that judged each
+patch), `runs/grade-2.rst` (the release runs up to rebuild-7),
+`runs/grade-3.rst` (the clock ECO and the release run rebuild-9) and
+`runs/repair-2.rst` (the grade on the repaired RTL).
 
-![Routed layout of the grade, run g133-route-8](runs/grade-3.png)
+![Routed layout of the grade, run g133-route-16](runs/grade-5.png)
 
 `signoff/ijssel_hlr_133.toml` signs it off with the locked
 `signoff/ijssel_hlr_133.limits.toml`, the release 1.0 database as the
@@ -379,3 +363,12 @@ repository.
 | `lp/` | Release 1.2: the copy's patches in order (`series`) and its make targets; the copy itself is made by `scripts/copy_source.sh` with the targets of `flow/copy.mk`, shared with the grade |
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`pending`) |
 | `runs/` | Run table, run records and layout pictures |
+
+Files that no layout reads any longer stay in the tree, outside the build
+and CI, with the commit whose build applied them:
+
+| File | Applied at | Now |
+|---|---|---|
+| `grade/clock_leaves.patch`, `grade/clock_leaves_text.patch` | 6d5211e, both in `grade/series`, the first in `lp/series` too | folded into `flow/route_post.tcl` and the specification (ccfdfec) |
+| `grade/pins.patch` | ccfdfec, in `grade/series` and `lp/series` | every release fixes its pins by `grade/pins.tcl` (d200d69) |
+| `flow/pins.tcl` | ccfdfec, as release 1.0's `PRE_IO_PLACEMENT_TCL` | replaced by `grade/pins.tcl` (d200d69) |
