@@ -88,9 +88,11 @@ of 14d84cc and with ``signoff/pending`` as committed after it.
 
 g133-route-13 removed the rebuffer strings of the repair at global route in
 a hook ahead of the detailed route, and the timing ECO after routing
-stopped on ``EST-0104 inconsistent parasitics state``. The hook had
-estimated parasitics from the global routes, and OpenROAD then counted the
-ECO's edits as stale parasitics. ``flow/grt_strings.tcl`` (in
+stopped on ``EST-0104 inconsistent parasitics state``. OpenROAD raises it
+when edits since the last parasitic estimate are still pending at the start
+of a repair; the hook had estimated parasitics from the global routes in the
+session that later ran the ECO, which the flow without the hook never does,
+and in a session of their own (below) the same edits raised nothing. ``flow/grt_strings.tcl`` (in
 ``grade/rebuffer_route.patch``) now does the same work in a make step of
 its own between the global and the detailed route, which writes
 ``5_1_grt.odb`` back and a report whose date tells make that the step is
@@ -219,7 +221,9 @@ that of g133-route-8 before the repairs.
   repaired RTL, and no ``--release`` run was made on these builds. Each
   release was built stage by stage as recorded here and in
   ``repair-1.rst``; g133-route-16 resumed from the global route of
-  g133-route-13, whose inputs are unchanged since.
+  g133-route-13 (f0ab143), whose inputs to the stages up to global route
+  differ from bf6aa79's only in ``PRE_DETAIL_ROUTE_TCL``, which those
+  stages do not read.
 - Release 2.0 keeps +0.018 ns of hold at the fast corner, and its stall
   paths +0.680 ns of setup at the slow corner (``u_rolloff.u_gate_p7_pass``),
   against +2.593 ns on g133-route-8.

@@ -189,7 +189,9 @@ Release 2.0 on the repaired RTL is g133-route-16, and it is **signed off**:
 `signoff run signoff/ijssel_hlr_133.toml -j 7 --record` (g133-4) gave
 `SIGNOFF PASS ijssel_hlr_133: 31 passed`, and every project check of the grade passed on its database
 (`runs/repair-2.rst`). It resumed from the global route of g133-route-13,
-run in rebuild-11 with the same inputs. The targets and the results are
+run in rebuild-11 at f0ab143, whose inputs to the stages up to global
+route differ from those of this commit only in `PRE_DETAIL_ROUTE_TCL`,
+which those stages do not read. The targets and the results are
 listed below.
 
 | Target | Release 2.0 | Measured | Source |
