@@ -106,7 +106,7 @@ export POST_CTS_TCL           = $(HLR_ROOT)/flow/cts_post.tcl
 
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
-export PRE_GLOBAL_ROUTE_TCL  = $(HLR_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(HLR_ROOT)/flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HLR_ROOT)/flow/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(HLR_ROOT)/flow/route_post.tcl
 

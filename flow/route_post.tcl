@@ -219,6 +219,20 @@ repair_design -slew_margin $::env(HLR_SLEW_MARGIN) -cap_margin $::env(HLR_CAP_MA
 lassign [::eco_place_and_unroute $before] rule_cells rule_nets
 global_route -end_incremental
 
+# Diodes at the SRAMs' edges
+#
+# A buffer that a repair puts ahead of an SRAM pin, or behind an SRAM
+# output, takes that pin or gate off the net of the diode that the global
+# route stage placed beside it (global_route_pre.tcl). Such pins get a
+# diode of their own here.
+source $::env(HLR_ROOT)/flow/macro_diodes.tcl
+set before [::eco_snapshot]
+global_route -start_incremental
+::macro_diodes macro_diode_eco
+global_connect
+lassign [::eco_place_and_unroute $before] diode_cells diode_nets
+global_route -end_incremental
+
 detailed_route {*}$::all_args
 if {[repair_antennas]} {
   detailed_route {*}$::all_args
@@ -227,6 +241,7 @@ if {[repair_antennas]} {
 set channel [open $eco_report w]
 puts $channel [format "ECO: %d cells added or resized for timing, %d nets on them routed again" $timing_cells $timing_nets]
 puts $channel [format "ECO: %d cells added or resized for design rules, %d nets on them routed again" $rule_cells $rule_nets]
+puts $channel [format "ECO: %d diodes added at the SRAMs' edges, %d nets on them routed again" $diode_cells $diode_nets]
 puts $channel [join $summary \n]
 close $channel
 puts [join $summary \n]
