@@ -7,58 +7,79 @@
 # join the pin's metal, so a net across an SRAM's edge can break the
 # kit's antenna rule in the GDS while check_antennas passes. An SRAM's own
 # wire takes up to 41% of the limit. Each SRAM input pin therefore gets an
-# sg13g2_antennanp beside it, just outside the SRAM's keep-out, and so
-# does each gate input that an SRAM output drives.
+# sg13g2_antennanp beside it, inside the SRAM's keep-out, and so does
+# each gate input that an SRAM output drives.
 #
 # ::macro_diodes gives each such pin a diode of its own on its net,
 # within macro_diode_reach of the spot, and adds one where there is none,
-# so that it can run again after repairs that split nets. It returns the number of diodes that it added, and
-# leaves them placed but not legalized: the caller runs
-# detailed_placement.
+# so that it can run again after repairs that split nets. It returns the
+# number of diodes that it added, placed on legal sites and fixed.
 
 set ::macro_diode_master sg13g2_antennanp
 set ::macro_diode_reach  25.0
 
-# A point just outside the SRAM's edge nearest to the pin and outside
-# every placement blockage at that spot, in database units
+# A point 2 um outside the SRAM's edge nearest to the pin, inside its
+# keep-out, in database units
 proc ::macro_diode_spot {iterm} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
+  set box [[$iterm getInst] getBBox]
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set step [expr {round(2.0 * $dbu)}]
   set edges [list \
-               [list [expr {$x - [$box xMin]}] -1 0] \
-               [list [expr {[$box xMax] - $x}] 1 0] \
-               [list [expr {$y - [$box yMin]}] 0 -1] \
-               [list [expr {[$box yMax] - $y}] 0 1]]
-  lassign [lindex [lsort -real -index 0 $edges] 0] distance dx dy
-  set step [expr {round(1.0 * $dbu)}]
-  # from the edge outwards, past every blockage that holds the point
-  if {$dx < 0} { set x [expr {[$box xMin] - $step}] }
-  if {$dx > 0} { set x [expr {[$box xMax] + $step}] }
-  if {$dy < 0} { set y [expr {[$box yMin] - $step}] }
-  if {$dy > 0} { set y [expr {[$box yMax] + $step}] }
-  set moved 1
-  while {$moved} {
-    set moved 0
-    foreach blockage [$block getBlockages] {
-      set area [$blockage getBBox]
-      if {$x >= [$area xMin] && $x <= [$area xMax] && $y >= [$area yMin] && $y <= [$area yMax]} {
-        if {$dx < 0} { set x [expr {[$area xMin] - $step}] }
-        if {$dx > 0} { set x [expr {[$area xMax] + $step}] }
-        if {$dy < 0} { set y [expr {[$area yMin] - $step}] }
-        if {$dy > 0} { set y [expr {[$area yMax] + $step}] }
-        set moved 1
-      }
+               [list [expr {$x - [$box xMin]}] x [expr {[$box xMin] - $step}]] \
+               [list [expr {[$box xMax] - $x}] x [expr {[$box xMax] + $step}]] \
+               [list [expr {$y - [$box yMin]}] y [expr {[$box yMin] - $step}]] \
+               [list [expr {[$box yMax] - $y}] y [expr {[$box yMax] + $step}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance axis value
+  set $axis $value
+  return [list $x $y]
+}
+
+# Legal sites for the new diodes nearest to their spots. The keep-outs
+# are placement blockages, which would push a diode 40 um or more from its
+# pin, and up to 280 um where two keep-outs leave one row between them, so
+# they are lifted while the diodes alone are legalized, with every other
+# cell locked. They come back soft: the legalizer's check counts a cell in
+# a hard blockage as outside the rows. The diodes are then fixed, so that
+# no later legalization moves them.
+proc ::macro_diodes_place {diodes} {
+  set block [ord::get_db_block]
+  set keep_outs {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                         [$blockage getMaxDensity] [$blockage getInstance]]
+    odb::dbBlockage_destroy $blockage
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min($x, [$core xMax] - 4 * $step))}]
-  set y [expr {max([$core yMin], min($y, [$core yMax] - 4 * $step))}]
-  return [list $x $y]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach keep_out $keep_outs {
+    lassign $keep_out x1 y1 x2 y2 density inst
+    if {$inst eq "NULL"} {
+      set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+    } else {
+      set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2 $inst]
+    }
+    $blockage setSoft
+    if {$density > 0} {
+      $blockage setMaxDensity $density
+    }
+  }
+  foreach inst $diodes {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # The pins that want a diode, each with its spot: the SRAMs' inputs, and
@@ -99,6 +120,7 @@ proc ::macro_diodes {prefix} {
   set reach [expr {round($::macro_diode_reach * $dbu)}]
   set added 0
   set present 0
+  set diodes {}
   foreach target [::macro_diode_targets] {
     lassign $target iterm x y
     set net [$iterm getNet]
@@ -130,7 +152,11 @@ proc ::macro_diodes {prefix} {
     set claimed([$diode getName]) 1
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    lappend diodes $diode
     incr added
+  }
+  if {$added} {
+    ::macro_diodes_place $diodes
   }
   utl::info FLW 110 [format "macro_diodes: %d SRAM pins and SRAM-driven gate inputs, %d had a diode beside them, %d diodes added" \
                        [expr {$added + $present}] $present $added]
