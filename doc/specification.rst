@@ -611,7 +611,9 @@ the manufacturing grid, outside the core or on another macro stops the flow.
 
 Every macro has a keep-out of 40 um beyond its pin side and 20 um beyond its
 other sides, clipped to the core. The keep-out is a placement blockage over
-the macro and its margins.
+the macro and its margins, hard through placement and the clock tree. From
+global routing on it is soft, since it holds the antenna diodes of section
+10.6, so the legalizer may also put a repair buffer there.
 
 10.3 Pass-through channel
 -------------------------
@@ -672,6 +674,27 @@ reduced most.
    Metal4  15%
    Metal5  15%
    ======= =========
+
+10.6 Antenna diodes at the SRAMs
+--------------------------------
+
+The SRAMs' LEF abstracts give each pin's own gate and metal area on
+Metal2, but not the wire inside the SRAM behind the pin, nor the layer at
+which an output's driver joins it. The router's antenna check
+(``check_antennas``) therefore cannot judge a net that crosses an SRAM's
+edge, and such a net can break the kit's antenna rule in the GDS while
+that check passes. An SRAM's own wire takes up to 41% of the rule's
+limit.
+
+``flow/macro_diodes.tcl`` therefore puts an ``sg13g2_antennanp`` on the
+net of each SRAM input pin, in the first rows of the SRAM's keep-out
+(section 10.2) beside the pin, and one beside each gate input that an
+SRAM output drives. The diodes are legalized alone, with the keep-outs
+lifted and every other cell locked, and are then fixed.
+``flow/global_route_pre.tcl`` places them before the first global route,
+and the ECO after routing (``flow/route_post.tcl``) gives a diode of its
+own to each such pin that a repair has put on a new net. Every release
+carries them.
 
 11. Power grid
 ==============
