@@ -183,7 +183,7 @@ scripts keep their release 1.0 settings. The grade's patches are:
 | `knee_state.patch` | the knee formed from the state register | knee unit, -0.27 ns at global placement |
 | `rebuffer.patch` | strings of rebuffer cells removed after the tree's repair, and the repair run again | a 45-cell string failed at global route |
 | `global_route.patch` | every net routed again ahead of the design repair after global route; after detailed route, the design rules repaired on the extracted parasitics instead of global routes | the repair left a net one pin short (RSZ-0074); after routing the repair on global routes stopped on RSZ-0074 on g133-route-14 and, with every net routed again first, on g133-route-15 |
-| `rebuffer_route.patch` | strings of rebuffer cells from the repair at global route removed, the nets routed again and the repair run again, in a make step of its own between global and detailed route (`flow/grt_strings.tcl`) | a 42-cell string before an upsampler register, -0.082 ns on g133-route-10; as a hook of the detailed route it left estimated parasitics that stopped the timing ECO after routing (EST-0104, g133-route-13) |
+| `rebuffer_route.patch` | strings of rebuffer cells from the repair at global route removed, the nets routed again and the repair run again, in a make step of its own between global and detailed route (`flow/grt_strings.tcl`), two rounds of one session each | a 42-cell string before an upsampler register, -0.082 ns on g133-route-10; as a hook of the detailed route it left estimated parasitics that stopped the timing ECO after routing (EST-0104, g133-route-13); a second round in the same session crashed the router in `remove_buffers` (signal 11, g133-route-17) |
 
 Release 2.0 on the repaired RTL is g133-route-16, and it is **signed off**:
 `signoff run signoff/ijssel_hlr_133.toml -j 7 --record` (g133-4) gave
