@@ -490,8 +490,13 @@ What the hand-off does not check is listed below.
 
 * The pins on the west and east edges are checked for edge and layer, not
   for position.
-* The LEF abstract carries no antenna data. The antenna check of the block
-  itself passed in sign-off.
+* The LEF abstract carries no antenna data. Inside the block, each SRAM
+  input and each gate that an SRAM output drives has an antenna diode
+  beside it (specification, section 10.6). Sign-off's antenna check does
+  not see the metal and gates inside the SRAMs; the kit's antenna deck,
+  made stricter so that a driver or diode counts only from the metal that
+  joins it, was run by hand on each release's GDS, and its results are
+  recorded in ``runs/antenna-1.rst``.
 * The GDS holds no metal fill, and the SPEF none.
 * The Liberty models carry no derate and are made with a 0.1 ns input
   transition.

@@ -613,7 +613,10 @@ Every macro has a keep-out of 40 um beyond its pin side and 20 um beyond its
 other sides, clipped to the core. The keep-out is a placement blockage over
 the macro and its margins, hard through placement and the clock tree. From
 global routing on it is soft, since it holds the antenna diodes of section
-10.6, so the legalizer may also put a repair buffer there.
+10.6, so the legalizer may also put a repair buffer there; a hard blockage
+4 um wide round each macro then keeps every cell that far from it. A cell
+in the first row beside an SRAM's side, 2.1 to 2.4 um from it, breaks the
+kit's NWell rule NW.b1 against the SRAM.
 
 10.3 Pass-through channel
 -------------------------
@@ -688,8 +691,8 @@ limit.
 
 ``flow/macro_diodes.tcl`` therefore puts an ``sg13g2_antennanp`` on the
 net of each SRAM input pin, in the first rows of the SRAM's keep-out
-(section 10.2) beside the pin, and one beside each gate input that an
-SRAM output drives. The diodes are legalized alone, with the keep-outs
+(section 10.2) beside the pin, outside the 4 um next to the SRAM, and one
+beside each gate input that an SRAM output drives. The diodes are legalized alone, with the keep-outs
 lifted and every other cell locked, and are then fixed.
 ``flow/global_route_pre.tcl`` places them before the first global route,
 and the ECO after routing (``flow/route_post.tcl``) gives a diode of its

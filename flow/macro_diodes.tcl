@@ -18,8 +18,8 @@
 set ::macro_diode_master sg13g2_antennanp
 set ::macro_diode_reach  25.0
 
-# A point 2 um outside the SRAM's edge nearest to the pin, inside its
-# keep-out, in database units
+# A point macro_diode_margin plus 1 um outside the SRAM's edge nearest to
+# the pin, inside its keep-out, in database units
 proc ::macro_diode_spot {iterm} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +27,7 @@ proc ::macro_diode_spot {iterm} {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set step [expr {round(2.0 * $dbu)}]
+  set step [expr {round(($::macro_diode_margin + 1.0) * $dbu)}]
   set edges [list \
                [list [expr {$x - [$box xMin]}] x [expr {[$box xMin] - $step}]] \
                [list [expr {[$box xMax] - $x}] x [expr {[$box xMax] + $step}]] \
@@ -42,17 +42,44 @@ proc ::macro_diode_spot {iterm} {
 # are placement blockages, which would push a diode 40 um or more from its
 # pin, and up to 280 um where two keep-outs leave one row between them, so
 # they are lifted while the diodes alone are legalized, with every other
-# cell locked. They come back soft: the legalizer's check counts a cell in
-# a hard blockage as outside the rows. The diodes are then fixed, so that
-# no later legalization moves them.
+# cell locked. They come back soft, since the legalizer's check counts a
+# cell in a hard blockage as outside the rows, and the diodes are fixed.
+#
+# A cell in the first row beside an SRAM's side, 2.1 to 2.4 um from it,
+# breaks the kit's NWell rule NW.b1 (PWell between NWells of 1.8 um at
+# least) against the SRAM, and none did at 3.5 um. A hard blockage
+# macro_diode_margin wide round each SRAM therefore keeps every cell, the
+# diodes and later repair buffers too, that far from it.
+set ::macro_diode_margin 4.0
+
 proc ::macro_diodes_place {diodes} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($::macro_diode_margin * $dbu)}]
+  set rings {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rings [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
   set keep_outs {}
+  set present {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                         [$blockage getMaxDensity] [$blockage getInstance]]
-    odb::dbBlockage_destroy $blockage
+    set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[lsearch -exact $rings $corners] >= 0} {
+      lappend present $corners
+    } elseif {![$blockage isSoft]} {
+      lappend keep_outs [list {*}$corners [$blockage getMaxDensity] [$blockage getInstance]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  foreach ring $rings {
+    if {[lsearch -exact $present $ring] < 0} {
+      odb::dbBlockage_create $block {*}$ring
+    }
   }
   set locked {}
   foreach inst [$block getInsts] {
