@@ -23,9 +23,14 @@ slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
 -40 C) with minimum RC. The block is signed off (section 11).
 
 Figures that depend on a build are given in tables whose title names the
-run they come from. They come from route-16, the database of release 1.0 in
-the release run rebuild-11, and the runs are recorded in the project's run
-table.
+run they come from, and the runs are recorded in the project's run table.
+Clock, timing and power figures come from route-18, the database of release
+1.0 in the release run rebuild-12. Outline, pins, supply straps and scan
+chains come from route-16, the database of release 1.0 in the release run
+rebuild-11: route-18 is built from the same inputs through the clock tree,
+with the same fixed pins, and differs from it in the antenna diodes at the
+SRAMs and in its routing (ijssel-hlr Specification, section 10.6). Its scan
+chains have route-16's lengths.
 
 2. Hand-off views
 =================
@@ -284,28 +289,28 @@ constraints. That buffer adds about 0.35 ns at the slow corner on the
 ``clk`` pin. The timing models carry the same trees from an ideal pin with a
 0.1 ns transition (section 2.3).
 
-.. table:: Clock insertion delay in ns (route-16)
+.. table:: Clock insertion delay in ns (route-18)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
    ================== ======= ======================== ========================
-   clk registers      5018    2.009 / 2.117 / 2.271    0.864 / 0.915 / 0.983
-   clk SRAM pins      7       1.569 / 1.622 / 1.694    0.685 / 0.701 / 0.733
-   clk gates          76      1.169 / 1.443 / 1.747    0.499 / 0.616 / 0.750
-   axi_clk registers  102     2.126 / 2.129 / 2.134    0.938 / 0.942 / 0.947
+   clk registers      5018    2.029 / 2.125 / 2.293    0.866 / 0.917 / 0.986
+   clk SRAM pins      7       1.602 / 1.662 / 1.710    0.689 / 0.713 / 0.736
+   clk gates          76      1.178 / 1.442 / 1.737    0.503 / 0.614 / 0.740
+   axi_clk registers  102     2.146 / 2.152 / 2.156    0.943 / 0.949 / 0.952
    ================== ======= ======================== ========================
 
 The ``clk`` pin carries the wire to the tree root at the die centre, so it
 loads the chip's clock driver far more than ``axi_clk`` does. The pin
-capacitances of the route-16 models are listed below.
+capacitances of the route-18 models are listed below.
 
-.. table:: Clock pin capacitance in pF (route-16)
+.. table:: Clock pin capacitance in pF (route-18)
 
    ========= ======= =======
    Pin       Slow    Fast
    ========= ======= =======
-   clk       0.135   0.118
-   axi_clk   0.032   0.031
+   clk       0.134   0.117
+   axi_clk   0.038   0.035
    ========= ======= =======
 
 6. Resets
@@ -400,7 +405,8 @@ synchronizers. ``scan_en`` also opens every clock gate. Chains 0 to 6 are on
 (ijssel-hlr Specification, section 14). Only the functional and the shift
 mode are timed, so a capture cycle with ``scan_mode`` at 1 has no timing mode
 of its own. The chain lengths follow from the placement and are written to
-the flow's ``scan_chains.rpt``. Those of route-16 are listed below.
+the flow's ``scan_chains.rpt``. Those of route-16 are listed below; route-18's
+are as long.
 
 .. table:: Scan chains (route-16)
 
@@ -419,18 +425,18 @@ The power is that of the testbench's sustained workload in functional mode,
 at the typical corner. The static drop is computed inside the block from its
 TopMetal1 pins at that power. The figures are listed below.
 
-.. table:: Power and static drop (signoff-13, route-16 database)
+.. table:: Power and static drop (signoff-15, route-18 database)
 
    ========================== =========================
    Figure                     Value
    ========================== =========================
-   Total power                78.7 mW
-   Clock network              36.4 mW
+   Total power                79.0 mW
+   Clock network              36.8 mW
    Registers                  27.6 mW
    Combinational logic        6.8 mW
    SRAMs                      7.9 mW
-   Worst drop, VDD            4.25 mV (0.35%)
-   Worst drop, VSS            4.05 mV (0.34%)
+   Worst drop, VDD            4.30 mV (0.36%)
+   Worst drop, VSS            3.99 mV (0.33%)
    ========================== =========================
 
 The block's limit is 3% of 1.2 V (36 mV) on each rail, from its pins down.
@@ -463,28 +469,31 @@ not in the block's SPEF.
 11. Status and limits
 =====================
 
-The block is signed off. signoff-13, the sign-off of route-16 in the
-release run rebuild-11, gave ``SIGNOFF PASS`` with no open item of release
+The block is signed off. signoff-15, the sign-off of route-18 in the
+release run rebuild-12, gave ``SIGNOFF PASS`` with no open item of release
 1.0. Its worst slacks are listed below.
 
-.. table:: Worst slack by corner (signoff-13, route-16)
+.. table:: Worst slack by corner (signoff-15, route-18)
 
    ================================ ========== ==========
    Check                            Slow, max  Fast, min
                                     RC         RC
    ================================ ========== ==========
-   Setup, functional                +0.388 ns  +2.519 ns
-   Hold, functional                 +0.179 ns  +0.058 ns
-   Hold, scan shift                 +0.179 ns  +0.058 ns
+   Setup, functional                +0.414 ns  +2.542 ns
+   Hold, functional                 +0.190 ns  +0.050 ns
+   Hold, scan shift                 +0.190 ns  +0.050 ns
    ================================ ========== ==========
 
-The hold slack of +0.058 ns at the fast corner lies within ``clk``, on the
-path from the knee unit's smoothed state register (``u_knee.state_new``)
-into the write data of the knee table SRAM. Every path between the two
-clocks has at least 0.07 ns of hold slack at that corner. That is the
-margin left for an offset between ``clk`` and ``axi_clk`` at the block's
-pins beyond the 0.25 ns of section 5.1, and the chip should hold that
-offset with room to spare.
+The hold slack of +0.050 ns at the fast corner lies within ``clk``, on a
+scan data path, from a bisection step register
+(``u_bisect.gen_step[1].gen_search.gen_full.inc_cg_q[2]``) into the scan
+data input of the register block's curve write data register
+(``u_regs.curve_write_data[27]``). The hold slack of the paths between the
+two clocks is the margin left for an offset between ``clk`` and
+``axi_clk`` at the block's pins beyond the 0.25 ns of section 5.1. It was
+not reported on its own for route-18; on route-16 every such path had at
+least 0.07 ns at the fast corner. The chip should hold that offset with
+room to spare.
 
 What the hand-off does not check is listed below.
 
@@ -535,45 +544,45 @@ constraints.
 ---------------------
 
 The grade's clock trees follow section 5 with the arrivals listed below,
-from the clock report on the flow's extraction of g133-route-16, the
-grade's database on the repaired RTL. The ``clk`` registers spread over
-0.265 ns at the slow corner and 0.134 ns at the fast one, the SRAM clock
-pins come 0.387 to 0.441 ns ahead of the register mean at the slow corner
-(0.407 ns on the mean), and the ``axi_clk`` registers arrive within 0.044
-ns of the ``clk`` registers. The clock ECO after routing balances the
-leaves and SRAM clock pins as in release 1.0, and on g133-route-16 it
-delays 179 leaves by 181 cells, 67 of them ahead of their registers only,
-and five SRAM clock buffers by one cell each.
+from the clock report on the flow's extraction of g133-route-18, the
+grade's database in the release run rebuild-12. The ``clk`` registers
+spread over 0.257 ns at the slow corner and 0.113 ns at the fast one, the
+SRAM clock pins come 0.391 to 0.460 ns ahead of the register mean at the
+slow corner (0.421 ns on the mean), and the ``axi_clk`` registers arrive
+within 0.038 ns of the ``clk`` registers. The clock ECO after routing
+balances the leaves and SRAM clock pins as in release 1.0, and on
+g133-route-18 it delays 172 leaves by 172 cells, 66 of them ahead of their
+registers only, and five SRAM clock buffers by one cell each.
 
-.. table:: Clock insertion delay of the grade in ns (g133-route-16)
+.. table:: Clock insertion delay of the grade in ns (g133-route-18)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
    ================== ======= ======================== ========================
-   clk registers      5351    2.274 / 2.382 / 2.538    0.964 / 1.013 / 1.098
-   clk SRAM pins      7       1.941 / 1.975 / 1.995    0.822 / 0.829 / 0.839
-   clk gates          87      1.321 / 1.730 / 2.019    0.544 / 0.725 / 0.847
-   axi_clk registers  102     2.383 / 2.391 / 2.401    1.051 / 1.056 / 1.066
+   clk registers      5351    2.273 / 2.380 / 2.530    0.965 / 1.015 / 1.078
+   clk SRAM pins      7       1.920 / 1.960 / 1.989    0.811 / 0.826 / 0.836
+   clk gates          87      1.325 / 1.736 / 2.019    0.551 / 0.734 / 0.852
+   axi_clk registers  102     2.377 / 2.389 / 2.402    1.045 / 1.053 / 1.062
    ================== ======= ======================== ========================
 
 The worst slacks of the grade's sign-off are listed below.
 
-.. table:: Worst slack of the grade (g133-4, g133-route-16)
+.. table:: Worst slack of the grade (g133-5, g133-route-18)
 
    ================================ ========== ==========
    Check                            Slow, max  Fast, min
                                     RC         RC
    ================================ ========== ==========
-   Setup, functional                +0.304 ns  +1.943 ns
-   Hold, functional                 +0.089 ns  +0.018 ns
-   Hold, scan shift                 +0.089 ns  +0.018 ns
+   Setup, functional                +0.244 ns  +1.976 ns
+   Hold, functional                 +0.151 ns  +0.042 ns
+   Hold, scan shift                 +0.151 ns  +0.042 ns
    ================================ ========== ==========
 
-The hold slack at the fast corner is 0.040 ns below release 1.0's, on the
-same kind of path: from the knee unit's smoothed state register
-(``u_knee.state_new``) into the write data of the knee table SRAM. The
+The hold slack at the fast corner is 0.008 ns below release 1.0's, on the
+path from the knee unit's gain saturation register
+(``u_knee.gain_saturate``) into the write data of the knee table SRAM. The
 power on the workload run is 94.3 mW, above the plan's estimate of about
-87 mW, and the static drop is 0.38% of the supply on each rail.
+87 mW, and the static drop is 0.38% of the supply on VDD and 0.36% on VSS.
 
 13. Power recovery at 120 MHz (release 1.2)
 ===========================================
@@ -609,21 +618,21 @@ and check of it is made in that copy.
 
 The power on the bench's workload run at the typical corner is compared
 below with release 1.0's (section 9). The release 1.2 figures come from
-sign-off's power and drop checks in lp-signoff-4, the sign-off of
-lp-route-8 in the release run rebuild-11.
+sign-off's power and drop checks in lp-signoff-5, the sign-off of
+lp-route-10 in the release run rebuild-12.
 
-.. table:: Power and static drop, release 1.0 (signoff-13) and release 1.2 (lp-signoff-4)
+.. table:: Power and static drop, release 1.0 (signoff-15) and release 1.2 (lp-signoff-5)
 
    ========================== ================= =================
    Figure                     Release 1.0       Release 1.2
    ========================== ================= =================
-   Total power                78.7 mW           48.2 mW
-   Clock network              36.4 mW           14.4 mW
+   Total power                79.0 mW           48.2 mW
+   Clock network              36.8 mW           14.4 mW
    Registers                  27.6 mW           20.0 mW
    Combinational logic        6.8 mW            5.9 mW
    SRAMs                      7.9 mW            7.9 mW
-   Worst drop, VDD            4.25 mV (0.35%)   4.72 mV (0.39%)
-   Worst drop, VSS            4.05 mV (0.34%)   4.07 mV (0.34%)
+   Worst drop, VDD            4.30 mV (0.36%)   4.61 mV (0.38%)
+   Worst drop, VSS            3.99 mV (0.33%)   4.04 mV (0.34%)
    ========================== ================= =================
 
 The power follows the pixel rate more closely than in release 1.0, because
@@ -638,27 +647,27 @@ The clock trees follow section 5, with the buffers sized to their loads
 (sg13g2_buf_8 above the leaves, sg13g2_buf_2 to sg13g2_buf_16 at the
 leaves), the pipeline gates enabled by the valid bits and ten further gates
 in the knee unit. The arrivals are listed below, from the clock report on
-the flow's extraction of lp-route-8, the database of release 1.2 in the
-release run rebuild-11.
+the flow's extraction of lp-route-10, the database of release 1.2 in the
+release run rebuild-12.
 
-.. table:: Clock insertion delay of release 1.2 in ns (lp-route-8)
+.. table:: Clock insertion delay of release 1.2 in ns (lp-route-10)
 
    ================== ======= ======================== ========================
    Sinks              Count   Slow, min / mean / max   Fast, min / mean / max
    ================== ======= ======================== ========================
-   clk registers      5017    2.065 / 2.160 / 2.322    0.838 / 0.880 / 0.952
-   clk SRAM pins      7       1.629 / 1.667 / 1.725    0.662 / 0.682 / 0.704
-   clk gates          87      1.092 / 1.368 / 1.607    0.430 / 0.552 / 0.653
-   axi_clk registers  102     2.180 / 2.199 / 2.233    0.928 / 0.935 / 0.948
+   clk registers      5017    2.068 / 2.165 / 2.336    0.840 / 0.881 / 0.953
+   clk SRAM pins      7       1.639 / 1.674 / 1.749    0.664 / 0.683 / 0.709
+   clk gates          87      1.100 / 1.370 / 1.614    0.432 / 0.553 / 0.657
+   axi_clk registers  102     2.174 / 2.197 / 2.234    0.925 / 0.933 / 0.948
    ================== ======= ======================== ========================
 
-The ``clk`` registers arrive 0.043 ns later on the mean at the slow corner
-than in release 1.0 (2.117 ns on route-16), and the port budgets count from
+The ``clk`` registers arrive 0.040 ns later on the mean at the slow corner
+than in release 1.0 (2.125 ns on route-18), and the port budgets count from
 the mean arrival as before.
 
-The worst slacks of lp-signoff-4 are setup +0.450 ns at the slow corner, on
+The worst slacks of lp-signoff-5 are setup +0.447 ns at the slow corner, on
 the path from the ``pix_out_ready`` port into the output buffer's
-``pix_out_data`` register, and hold +0.041 ns at the fast corner, on a path
-within ``clk`` from the register block's curve write data register
-(``u_regs.curve_write_data``) into the red encoder lane's curve SRAM.
-Release 1.0 has +0.388 ns and +0.058 ns.
+``third_word`` register, and hold +0.067 ns at the fast corner, on a scan
+data path within ``clk`` from the blue encoder lane's ``p20_word``
+register into the output buffer's ``second_word`` register. Release 1.0
+has +0.414 ns and +0.050 ns.

@@ -69,6 +69,13 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    eco1-12    c0eb1bf   stopped      not read   not read  not read  0          3 (11)    not read
    eco1-13    7ee86de   stopped      not read   not read  not read  0          2 (12)    not read
    eco1-14    14d84cc   sign-off     +0.388 (4) 0.000 (4) +0.058    0          0 (6)     1.187 (7)
+   route-17   948ae5d   finish (GDS) +0.433 (8) 0.000 (8) +0.058(8) 0          0 (2)     1.048
+   signoff-14 03fd38e   sign-off     +0.433 (4) 0.000 (4) +0.058    0          111 (14)  1.196 (7)
+   eco1-15    03fd38e   stopped      not read   not read  not read  n/a        not read  not read
+   route-18   d5c8fb3   finish (GDS) +0.414 (8) 0.000 (8) +0.050(8) 0          0 (2)     1.048
+   signoff-15 d5c8fb3   sign-off     +0.414 (4) 0.000 (4) +0.050    0          0 (6)     1.196 (7)
+   eco1-16    d5c8fb3   sign-off     +0.414 (4) 0.000 (4) +0.050    0          1 (15)    1.196 (7)
+   eco1-17    2a8fa31   stopped      not read   not read  not read  2 (15)     not read  not read
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same
@@ -106,6 +113,9 @@ were made in the work tree with the grade patches named in their record
    g133-route-15 14d84cc   detail route stopped     n/a       n/a       n/a        n/a       1.077
    g133-route-16 bf6aa79   finish (GDS) +0.304 (8) 0.000 (8) +0.018(8) 0          0 (2)     1.077
    g133-4        bf6aa79   sign-off     +0.304 (4) 0.000 (4) +0.018    0          0 (6)     1.235 (7)
+   g133-route-17 03fd38e   finish (GDS) +0.307 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.077
+   g133-route-18 d5c8fb3   finish (GDS) +0.244 (8) 0.000 (8) +0.042(8) 0          0 (2)     1.077
+   g133-5        d5c8fb3   sign-off     +0.244 (4) 0.000 (4) +0.042    0          0 (6)     1.243 (7)
    ============= ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 1.2 are listed below in the same form, at 8.333 ns,
@@ -130,6 +140,9 @@ global route of lp-route-3, as their records say.
    lp-signoff-3  9710e31   stopped      not read   not read  not read  n/a        not read  not read
    lp-route-8    08eeb07   finish (GDS) +0.451 (8) 0.000 (8) +0.041(8) 0          0 (2)     48.18 (10)
    lp-signoff-4  c0eb1bf   sign-off     +0.450 (4) 0.000 (4) +0.041    0          0 (6)     48.18
+   lp-route-9    03fd38e   finish (GDS) +0.407 (8) 0.000 (8) +0.062(8) 0          0 (2)     not read
+   lp-route-10   d5c8fb3   finish (GDS) +0.447 (8) 0.000 (8) +0.067(8) 0          0 (2)     48.21 (10)
+   lp-signoff-5  d5c8fb3   sign-off     +0.447 (4) 0.000 (4) +0.067    0          0 (6)     48.21
    ============= ========= ============ ========== ========= ========= ========== ========= ==========
 
 Note (10): sign-off's power check on the routed database, with the groups
@@ -153,6 +166,16 @@ passed, and the run was stopped before its DRC (``repair-2.rst``).
 Note (13): the clone at 7ee86de with ``grade/rebuffer_route.patch`` of
 14d84cc; g133-route-14 to g133-route-16 resumed from g133-route-13's global
 route (``repair-2.rst``).
+
+Note (14): sign-off DRC of route-17 with the kit's deck: 111 markers of
+rule NW.b1 beside the sides of two SRAMs, where antenna diodes stood 2.1 to
+2.4 um from them (``antenna-1.rst``).
+
+Note (15): sign-off of eco1-16: one Metal2 spacing fault between the
+ECO's rerouted ``_28524_`` and the held ``net14446``, in the routing check
+and as DRC rule M2.b; ``net14446`` joined ``eco/pass_done_w1c.released``
+for eco1-17, whose routing check found two Metal2 spacing faults between
+released and held nets (``antenna-1.rst``).
 
 Note (2): the detailed router's own count (DRT-0199). Neither sign-off DRC nor
 sign-off timing has been run on route-1 or route-2. The RTL of route-1 is
@@ -262,7 +285,20 @@ repair after routing; eco1-12 failed routing and LVS. ``route-16.png`` and
 path report. ``signoff.csv`` holds the figures of signoff-13 and
 lp-signoff-4, and those of rebuild-10 for releases 1.1 and 2.0.
 
-``release-1.0-odb.sha256`` holds the SHA-256 of route-16's ``6_final.odb``,
-built at 8 threads. ``release-2.0-odb.sha256`` holds the SHA-256 of the grade's ``6_final.odb``
-from rebuild-9 (g133-route-8, built at 7 threads on 9caaa79), recorded before
-any script that the grade shares with release 1.2 changed.
+route-17 and route-18, signoff-14 and signoff-15, eco1-15 to eco1-17,
+g133-route-17, g133-route-18 and g133-5, lp-route-9, lp-route-10 and
+lp-signoff-5 come from rebuild-12, which built the releases again with the
+antenna diodes at the SRAMs' edges (``antenna-1.rst``). signoff-14 failed
+DRC on route-17, and the sign-off runs of its first pass were stopped
+there; its second pass built route-18, eco1-16, g133-route-18 and
+lp-route-10 from the clock trees of the first, and eco1-17 is the ECO
+built again on route-18 after eco1-16 failed sign-off. release-6 is the
+``--release`` run of release 1.2 on lp-route-10. ``route-18.png``,
+``grade-6.png`` and ``lp-6.png`` are the pictures of the release databases
+of releases 1.0, 2.0 and 1.2, and ``antenna-1-stall-paths.txt`` an excerpt
+of release 1.0's stall path report. ``signoff.csv`` holds the figures of
+signoff-15, g133-5 and lp-signoff-5, and those of eco1-14 for release 1.1.
+
+``release-1.0-odb.sha256`` and ``release-2.0-odb.sha256`` hold the SHA-256
+of the ``6_final.odb`` of route-18, built at 8 threads, and of
+g133-route-18, built at 7 threads.

@@ -5,40 +5,40 @@ ijssel_hlr,bench_frames_end_ns,515875
 ijssel_hlr,bench_frames_start_ns,120618
 ijssel_hlr,bench_latency_cycles,22
 ijssel_hlr,bench_pixels_per_cycle,1
-ijssel_hlr,cell_area_um2,758804
+ijssel_hlr,cell_area_um2,768128
 ijssel_hlr,core_area_um2,1.9864e+06
 ijssel_hlr,die_area_um2,2.03472e+06
 ijssel_hlr,excepted_endpoints,10
 ijssel_hlr,exceptions,10
-ijssel_hlr,hold_slack_ns,0.058331
+ijssel_hlr,hold_slack_ns,0.050262
 ijssel_hlr,latency_margin_cycles,6
 ijssel_hlr,max_delays_ns,24.999
 ijssel_hlr,period_ns,8.333
-ijssel_hlr,power_mw,78.6945
-ijssel_hlr,setup_slack_ns,0.387828
+ijssel_hlr,power_mw,79.034
+ijssel_hlr,setup_slack_ns,0.414293
 ijssel_hlr,synth_cells,45446
 ijssel_hlr,timed_endpoints,26038
-ijssel_hlr,wire_length_um,2.26376e+06
+ijssel_hlr,wire_length_um,2.2683e+06
 ijssel_hlr_133,bench_bisection_steps,6
 ijssel_hlr_133,bench_cycles,61971
 ijssel_hlr_133,bench_frames_end_ns,464306
 ijssel_hlr_133,bench_frames_start_ns,108561
 ijssel_hlr_133,bench_latency_cycles,22
 ijssel_hlr_133,bench_pixels_per_cycle,1
-ijssel_hlr_133,cell_area_um2,806419
+ijssel_hlr_133,cell_area_um2,815027
 ijssel_hlr_133,core_area_um2,1.9864e+06
 ijssel_hlr_133,die_area_um2,2.03472e+06
 ijssel_hlr_133,excepted_endpoints,8
 ijssel_hlr_133,exceptions,10
-ijssel_hlr_133,hold_slack_ns,0.018474
+ijssel_hlr_133,hold_slack_ns,0.042222
 ijssel_hlr_133,latency_margin_cycles,6
 ijssel_hlr_133,max_delays_ns,22.5
 ijssel_hlr_133,period_ns,7.5
-ijssel_hlr_133,power_mw,94.3191
-ijssel_hlr_133,setup_slack_ns,0.30371
+ijssel_hlr_133,power_mw,94.2849
+ijssel_hlr_133,setup_slack_ns,0.2439
 ijssel_hlr_133,synth_cells,46944
 ijssel_hlr_133,timed_endpoints,27719
-ijssel_hlr_133,wire_length_um,2.45278e+06
+ijssel_hlr_133,wire_length_um,2.45965e+06
 ijssel_hlr_eco1,bench_bisection_steps,6
 ijssel_hlr_eco1,bench_cycles,61971
 ijssel_hlr_eco1,bench_frames_end_ns,515875
@@ -65,17 +65,17 @@ ijssel_hlr_lp,bench_frames_end_ns,515875
 ijssel_hlr_lp,bench_frames_start_ns,120618
 ijssel_hlr_lp,bench_latency_cycles,22
 ijssel_hlr_lp,bench_pixels_per_cycle,1
-ijssel_hlr_lp,cell_area_um2,723632
+ijssel_hlr_lp,cell_area_um2,732533
 ijssel_hlr_lp,core_area_um2,1.9864e+06
 ijssel_hlr_lp,die_area_um2,2.03472e+06
 ijssel_hlr_lp,excepted_endpoints,10
 ijssel_hlr_lp,exceptions,10
-ijssel_hlr_lp,hold_slack_ns,0.041477
+ijssel_hlr_lp,hold_slack_ns,0.066644
 ijssel_hlr_lp,latency_margin_cycles,6
 ijssel_hlr_lp,max_delays_ns,24.999
 ijssel_hlr_lp,period_ns,8.333
-ijssel_hlr_lp,power_mw,48.18
-ijssel_hlr_lp,setup_slack_ns,0.450432
+ijssel_hlr_lp,power_mw,48.2099
+ijssel_hlr_lp,setup_slack_ns,0.446603
 ijssel_hlr_lp,synth_cells,45602
 ijssel_hlr_lp,timed_endpoints,26055
-ijssel_hlr_lp,wire_length_um,2.30482e+06
+ijssel_hlr_lp,wire_length_um,2.30907e+06

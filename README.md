@@ -9,50 +9,70 @@ holds, and a bisection finds the largest chroma scale at which every encoded
 channel stays inside its code range. Curves are loaded over AXI4-Lite. Seven
 SRAMs hold the statistics, the knee table and the curves.
 
-![Routed layout, run route-16](runs/route-16.png)
+![Routed layout, run route-18](runs/route-18.png)
 
-The picture shows the routed design of run route-16, release 1.0 as built
+The picture shows the routed design of run route-18, release 1.0 as built
 by the release run, without its fill: the SRAMs at the core edges with their
-pins facing the logic, the logic in blue, the clock tree and its padding in
-green, and the pins on their sides.
+pins facing the logic and the rows of antenna diodes along those edges, the
+logic in blue, the clock tree and its padding in green, and the pins on
+their sides.
 
 ## Status
 
-All four releases are **signed off** on the RTL of commit c0eb1bf, which
-carries two repairs (`runs/repair-1.rst`): release 1.0, its ECO release 1.1,
-release 1.2 for power and release 2.0, the 7.5 ns grade.
+All four releases are built with an antenna diode beside each SRAM input
+and beside each gate that an SRAM output drives (the specification's section
+10.6), on the RTL of commit c0eb1bf, which carries two repairs
+(`runs/repair-1.rst`): release 1.0, its ECO release 1.1, release 1.2 for
+power and release 2.0, the 7.5 ns grade. Releases 1.0, 1.2 and 2.0 are **signed off**; release 1.1 is not (below).
 
-The release run rebuild-11 ran the stages of `make signoff` one by one in one
-build folder at their thread counts (8, and 7 for the grade): release 1.0 to
-GDS, the release 1.1 ECO on its database, and releases 2.0 and 1.2 in their
-patched copies (`runs/repair-1.rst`, continued for releases 1.1 and 2.0 in
-`runs/repair-2.rst`). The flows ran at the commits named in the run table,
-and for each release its build inputs equal those of the commit that
-carries this README. The results are listed below.
+The release run rebuild-12 (`runs/antenna-1.rst`) is `make signoff
+HLR_RUN=rebuild-12 SIGNOFF_ARGS=--record FLOW_CORES=8 GRADE_CORES=7
+LP_CORES=8` in a clean clone. Its first pass built the three flows from the
+checkout at dd44446; the clone was pulled forward while they ran, to
+d5c8fb3, whose changes the stages up to the clock tree do not read. The
+second pass, the same command after the stage 5 and 6 results of the first
+had been removed, built every release again from its clock tree and ran
+the four sign-off runs and every project check. Release 1.1 (eco1-16)
+failed sign-off on one Metal2 spacing fault beside the ECO's wires; its
+ECO, views and sign-off were then run again by the same make targets with
+the held net released (eco1-17), which failed on two other spacing
+faults. The results are
+listed below.
 
 | Release | Database | Sign-off | Result | Setup | Hold |
 |---|---|---|---|---|---|
-| 1.0 | route-16 | signoff-13 | `SIGNOFF PASS ijssel_hlr: 29 passed` | +0.388 ns | +0.058 ns |
-| 1.1 | eco1-14 | eco1-14 | `SIGNOFF PASS ijssel_hlr_eco1: 31 passed` | +0.388 ns | +0.058 ns |
-| 1.2 (power) | lp-route-8 | lp-signoff-4 | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | +0.450 ns | +0.041 ns |
-| 2.0 (7.5 ns) | g133-route-16 | g133-4 | `SIGNOFF PASS ijssel_hlr_133: 31 passed` | +0.304 ns | +0.018 ns |
+| 1.0 | route-18 | signoff-15 | `SIGNOFF PASS ijssel_hlr: 29 passed` | +0.414 ns | +0.050 ns |
+| 1.1 | eco1-17 | eco1-17 | not signed off: 2 Metal2 spacing faults in the routing check | not read | not read |
+| 1.2 (power) | lp-route-10 | lp-signoff-5 | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | +0.447 ns | +0.067 ns |
+| 2.0 (7.5 ns) | g133-route-18 | g133-5 | `SIGNOFF PASS ijssel_hlr_133: 31 passed` | +0.244 ns | +0.042 ns |
 
-Every project check of `make signoff` passed on the four databases (33 steps
-on releases 1.0, 1.1 and 1.2, 11 on release 2.0), those on bad inputs by
-seeing their check fail. The databases of releases 1.0 and 2.0 are recorded
-in `runs/release-1.0-odb.sha256` and `runs/release-2.0-odb.sha256`. `make
-signoff` was not run as one command on a clean checkout on this RTL, so the
-rebuild of these databases in one command is not shown for it; the flows
-ran stage by stage as the run records say.
+Every project check of `make signoff` passed on the four databases (33
+steps on releases 1.0, 1.1 and 1.2, 11 on release 2.0), those on bad inputs
+by seeing their check fail; those of release 1.1 ran on eco1-16.
+The steps that failed in rebuild-12 are listed in `runs/antenna-1.rst`.
+The kit's antenna deck, made stricter so that a driver or diode
+counts only from the metal that joins it, was run by hand on the GDS of
+each release: it found no fault on route-18, eco1-16, g133-route-18 and
+lp-route-10, and 612 on route-17's GDS with every diode taken out
+(`runs/antenna-1.rst`). Sign-off does not
+run that deck, and no project check does.
+
+`runs/release-1.0-odb.sha256` and `runs/release-2.0-odb.sha256` now record
+route-18 and g133-route-18, built at 8 and 7 threads. Their steps in
+rebuild-12 (`release_db`, `grade_db`) failed, since the files then held the
+databases of rebuild-11, which have no diodes. `make signoff` has not been
+run from an empty build folder at the commit that carries this README:
+rebuild-12's second pass took the first pass's clock tree databases. The
+`--release` run of release 1.2 on lp-route-10 (release-6) gave `SIGNOFF
+PASS ijssel_hlr_lp: 32 passed`; the other releases had none.
 
 Listed as weaknesses: the delay chains that the clock ECO after routing
-adds to the tree of release 1.2, which the plan wanted few of (not counted
-on lp-route-8); the small hold margins (+0.041 ns on release 1.2); no bench
-frame with `CTRL.PASS_EN` clear; and `tests/cases/gamut`, which the bench
-streams only as the first three frames of `tests/cases/knee_round`, because
-sign-off allows twelve bench runs. Release 2.0's fast-corner hold margin is
-small (+0.018 ns), and its stall paths keep +0.680 ns of setup at the slow
-corner, against +2.593 ns on the layout before the repairs.
+adds to the tree of release 1.2, which the plan wanted few of; the small
+hold margins (+0.050 ns on release 1.0, +0.042 ns on release 2.0); no
+bench frame with `CTRL.PASS_EN` clear; and `tests/cases/gamut`, which the
+bench streams only as the first three frames of `tests/cases/knee_round`,
+because sign-off allows twelve bench runs. From global routing on, the
+SRAMs' keep-outs are soft, so repair buffers may stand in them.
 
 All four releases contain the two RTL repairs of commit 0fa83bd.
 The frame-store pass-through's valid stages have no reset, so the chip's bus passes every
@@ -78,8 +98,8 @@ second change is the pair of repairs above.
 ## Release 1.0
 
 Release 1.0 is the design that `make gds` builds from the committed RTL,
-constraints and flow. Its release database is route-16 of rebuild-11, whose
-sign-off run signoff-13 wrote the figures in `runs/signoff.csv`. The
+constraints and flow. Its release database is route-18 of rebuild-12, whose
+sign-off run signoff-15 wrote the figures in `runs/signoff.csv`. The
 hand-off views are those that `make handoff` writes to `build/handoff`
 (`doc/integration.rst`).
 
@@ -87,27 +107,27 @@ The targets and the results of the release run are listed below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner, maximum RC | 8.333 ns | +0.388 ns worst slack, both modes | signoff-13 |
-| Hold at fast corner, minimum RC | met | +0.058 ns worst slack, both modes | signoff-13 |
-| AXI clock | 16.667 ns, timed with `clk` | `axi_clk` registers 0.012 ns after `clk` (slow), 0.027 ns after (fast) | route-16, `scripts/clock_report.sh` |
-| Throughput | 1 pixel per cycle | 1.0 (`bench_pixels_per_cycle`) | signoff-13 |
-| Pixel latency | at most 22 + BISECT_STEPS = 28 cycles | 22, constant | signoff-13 |
+| Core clock, setup at slow corner, maximum RC | 8.333 ns | +0.414 ns worst slack, both modes | signoff-15 |
+| Hold at fast corner, minimum RC | met | +0.050 ns worst slack, both modes | signoff-15 |
+| AXI clock | 16.667 ns, timed with `clk` | `axi_clk` registers 0.027 ns after `clk` (slow), 0.032 ns after (fast) | route-18, `scripts/clock_report.sh` |
+| Throughput | 1 pixel per cycle | 1.0 (`bench_pixels_per_cycle`) | signoff-15 |
+| Pixel latency | at most 22 + BISECT_STEPS = 28 cycles | 22, constant | signoff-15 |
 | Bisection depth | 6 to 10 steps | 6 | `rtl/hlr_pkg.sv` |
-| Cells | ceiling 60,000, planned 30,000 | 45,446 after synthesis | signoff-13 |
-| Utilization at start of placement | 53% | 53.02% | route-16, `scripts/utilization.py` |
-| Outline | rectangle, 1.3:1, die at most 2,040,000 um2 | core 1607.04 x 1236.06 um, die 1626.24 x 1251.18 um (2,034,719 um2) | signoff-13 |
-| Signal pins | those of the first layout | every pin from `grade/release_pins.txt`, fixed | route-16, `make grade-pins` |
-| Routing, DRC, LVS | clean, no waiver | 0 router violations, no opens or shorts, 0 DRC violations with the kit's deck and its extra rules (SRAMs as black boxes), LVS passed | signoff-13 |
-| Static IR drop | 3% per rail | 0.35% (VDD) and 0.34% (VSS) at 78.7 mW on the workload run | signoff-13 |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, axi_clk within 0.15 ns | spread 0.262 ns (slow) and 0.119 ns (fast), SRAM pins 0.423 to 0.548 ns early (0.495 ns on the mean), axi_clk 0.027 ns | route-16, `scripts/clock_report.sh` |
-| Stall paths at both corners | positive slack, no exception | 514 endpoints, worst setup +2.712 ns (slow), worst hold +0.141 ns (fast), sign-off extraction | `runs/repair-1-stall-paths.txt` |
-| Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL and on the synthesized and final netlists, with long stalls (`backpressure_long`) and near-constant toggling (`backpressure_toggle`) | signoff-13 bench and gatesim |
-| Coverage | 90% lines and branches | 97.95% lines, 95.84% branches | signoff-13 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff-13 |
-| Scan shift | every chain shifts | 8 chains (7 of 716 or 717 flip-flops on `clk`, 1 of 102 on `axi_clk`) shift exactly | route-16, `scripts/scan_shift.sh` |
+| Cells | ceiling 60,000, planned 30,000 | 45,446 after synthesis | signoff-15 |
+| Utilization at start of placement | 53% | 53.02% | route-18, `scripts/utilization.py` |
+| Outline | rectangle, 1.3:1, die at most 2,040,000 um2 | core 1607.04 x 1236.06 um, die 1626.24 x 1251.18 um (2,034,719 um2) | signoff-15 |
+| Signal pins | those of the first layout | every pin from `grade/release_pins.txt`, fixed | route-18, `make grade-pins` |
+| Routing, DRC, LVS | clean, no waiver | 0 router violations, no opens or shorts, 0 DRC violations with the kit's deck and its extra rules (SRAMs as black boxes), LVS passed | signoff-15 |
+| Static IR drop | 3% per rail | 0.36% (VDD) and 0.33% (VSS) at 79.0 mW on the workload run | signoff-15 |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, axi_clk within 0.15 ns | spread 0.264 ns (slow) and 0.120 ns (fast), SRAM pins 0.415 to 0.523 ns early (0.463 ns on the mean), axi_clk 0.032 ns | route-18, `scripts/clock_report.sh` |
+| Stall paths at both corners | positive slack, no exception | 514 endpoints, worst setup +2.557 ns (slow), worst hold +0.160 ns (fast), sign-off extraction | route-18, `runs/antenna-1-stall-paths.txt` |
+| Three 128 x 96 frames under random backpressure | bit-exact | bit-exact on RTL and on the synthesized and final netlists, with long stalls (`backpressure_long`) and near-constant toggling (`backpressure_toggle`) | signoff-15 bench and gatesim |
+| Coverage | 90% lines and branches | 97.95% lines, 95.84% branches | signoff-15 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | signoff-15 |
+| Scan shift | every chain shifts | 8 chains (7 of 716 or 717 flip-flops on `clk`, 1 of 102 on `axi_clk`) shift exactly | route-18, `scripts/scan_shift.sh` |
 
 The flow's own final timing at the sign-off corners (`make corners`) read
-+0.388 ns of setup and +0.058 ns of hold. The mutant survivors change state inside the block and nothing at
++0.414 ns of setup and +0.050 ns of hold on route-18. The mutant survivors change state inside the block and nothing at
 its ports. The bench may not reach inside the design, so they stand with
 their reasons in `runs/mutants-2.rst`.
 
@@ -138,21 +158,19 @@ catch. `make eco-handoff` writes its views to `build/handoff-eco1`.
 ![Cells and wires of the ECO, run eco1-5](runs/eco1-5.png)
 
 The picture shows the ECO of run eco1-5 on an earlier release database; the
-ECO on route-16 copies the same four cells and removes two gates.
+ECO on route-18 copies the same four cells and removes two gates.
 
-Release 1.1 on the repaired RTL is eco1-14, the ECO on route-16, and it is
-**signed off**: `signoff run signoff/ijssel_hlr_eco1.toml -j 8 --record`
-gave `SIGNOFF PASS ijssel_hlr_eco1: 31 passed`, with +0.388 ns of setup,
-+0.058 ns of hold, 78.7 mW, a static drop of 0.35% (VDD) and 0.34% (VSS),
-0 DRC violations with the kit's extra rules, LVS passed and `frozen`
-unchanged but for the 2 removed gates (`runs/repair-2.rst`). The ECO added 4
-cells, removed 2, moved and resized none, and routed again 22 nets by
-sign-off's count. The router holds spacing to fixed shapes less strictly
-than sign-off, as found on the first release database
+Release 1.1 on route-18 is **not signed off**. Its ECO adds 4 cells and
+removes 2, as on route-16. The router holds spacing to fixed shapes less
+strictly than sign-off, as found on the first release database
 (`runs/eco1-1.rst`), so `eco/pass_done_w1c.released` names the held nets
-that sign-off found beside the ECO's wires on eco1-12 and eco1-13, which
-are then routed again from the first pass. Every project check of release
-1.1 passed on eco1-14.
+that sign-off found beside the ECO's wires, which are then routed again
+from the first pass. On route-18, eco1-16 failed sign-off on one Metal2
+spacing fault (routing check and DRC rule M2.b) and eco1-17, with that
+held net released, on two others in the routing check, between nets
+released for route-16 and held neighbours; those two neighbours are now
+in the list too, and their build (eco1-18) has not been signed off
+(`runs/antenna-1.rst`). Release 1.1 was signed off on route-16 (eco1-14).
 
 ## Release 2.0
 
@@ -185,46 +203,42 @@ scripts keep their release 1.0 settings. The grade's patches are:
 | `global_route.patch` | every net routed again ahead of the design repair after global route; after detailed route, the design rules repaired on the extracted parasitics instead of global routes | the repair left a net one pin short (RSZ-0074); after routing the repair on global routes stopped on RSZ-0074 on g133-route-14 and, with every net routed again first, on g133-route-15 |
 | `rebuffer_route.patch` | strings of rebuffer cells from the repair at global route removed, the nets routed again and the repair run again, in a make step of its own between global and detailed route (`flow/grt_strings.tcl`), two rounds of one session each | a 42-cell string before an upsampler register, -0.082 ns on g133-route-10; as a hook of the detailed route it left estimated parasitics that stopped the timing ECO after routing (EST-0104, g133-route-13); a second round in the same session crashed the router in `remove_buffers` (signal 11, g133-route-17) |
 
-Release 2.0 on the repaired RTL is g133-route-16, and it is **signed off**:
-`signoff run signoff/ijssel_hlr_133.toml -j 7 --record` (g133-4) gave
-`SIGNOFF PASS ijssel_hlr_133: 31 passed`, and every project check of the grade passed on its database
-(`runs/repair-2.rst`). It resumed from the global route of g133-route-13,
-run in rebuild-11 at f0ab143, whose inputs to the stages up to global
-route differ from those of this commit only in `PRE_DETAIL_ROUTE_TCL`,
-which those stages do not read. The targets and the results are
+Release 2.0 is g133-route-18 of the release run rebuild-12 (`runs/antenna-1.rst`), and it is **signed off**:
+`signoff run signoff/ijssel_hlr_133.toml -j 7 --record` (g133-5) gave
+`SIGNOFF PASS ijssel_hlr_133: 31 passed`. The targets and the results are
 listed below.
 
 | Target | Release 2.0 | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at slow corner, maximum RC | 7.5 ns | +0.304 ns worst slack, both modes | g133-4 |
-| Hold at fast corner, minimum RC | met | +0.018 ns worst slack, both modes | g133-4 |
-| AXI clock | 15.0 ns, timed with `clk` | `axi_clk` registers 0.009 ns after `clk` registers (slow), 0.044 ns after (fast) | g133-route-16, `make grade-clock-report` |
-| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | g133-4 |
-| Function | release 1.1's, bit-exact | 12 bench runs pass on RTL, gate simulation passes, 4 of 4 planted faults caught | g133-4 |
-| Throughput, latency | 1 pixel per cycle, 22 cycles constant | 1.0, 22 | g133-4 |
-| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` ports, pins, pin order, outline: 0 changes | g133-4 |
-| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS TopMetal1 shapes, equal to release 1.0's | g133-route-16, `make grade-supply-pins` |
-| Starting utilization | at most 56% (release 1.0: 53.02%) | 54.57% | g133-route-16, `make grade-utilization` |
-| Cells, die area | at most 60,000; at most 2,040,000 um2 | 46,944 after synthesis; 2,034,719 um2 | g133-4 |
-| Layers, DRC, LVS | signals on Metal1 to Metal5, clean, no waiver | 0 router violations, 0 DRC violations with the kit's deck and its extra rules (SRAMs as black boxes), LVS passed | g133-4 |
-| Static IR drop | 3% per rail | 0.38% (VDD) and 0.38% (VSS) at 94.3 mW on the workload run | g133-4 |
-| Stall paths | met at both corners, no exception | 548 endpoints, worst setup +0.680 ns (slow), worst hold +0.175 ns (fast), sign-off extraction | g133-route-16, `runs/repair-2-stall-paths.txt` |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns | register spread 0.265 ns (slow) and 0.134 ns (fast); SRAM pins 0.387 to 0.441 ns early (0.407 ns on the mean); `axi_clk` within 0.044 ns | g133-route-16, `make grade-clock-report` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.0% lines, 97.0% branches; 28 of 30, 15 of 20 | g133-4 |
+| Core clock, setup at slow corner, maximum RC | 7.5 ns | +0.244 ns worst slack, both modes | g133-5 |
+| Hold at fast corner, minimum RC | met | +0.042 ns worst slack, both modes | g133-5 |
+| AXI clock | 15.0 ns, timed with `clk` | `axi_clk` registers 0.009 ns after `clk` registers (slow), 0.038 ns after (fast) | g133-route-18, `make grade-clock-report` |
+| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | g133-5 |
+| Function | release 1.1's, bit-exact | 16 of 16 bench items pass on RTL, gate simulation 24 of 24, 4 of 4 planted faults caught | g133-5 |
+| Throughput, latency | 1 pixel per cycle, 22 cycles constant | 1.0, 22 | g133-5 |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` ports, pins, pin order, outline: 0 changes against route-18 | g133-5 |
+| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS TopMetal1 shapes, equal to release 1.0's | g133-route-18, `make grade-supply-pins` |
+| Starting utilization | at most 56% (release 1.0: 53.02%) | 54.57% | g133-route-18, `make grade-utilization` |
+| Cells, die area | at most 60,000; at most 2,040,000 um2 | 46,944 after synthesis; 2,034,719 um2 | g133-5 |
+| Layers, DRC, LVS | signals on Metal1 to Metal5, clean, no waiver | 0 router violations, 0 DRC violations with the kit's deck and its extra rules (SRAMs as black boxes), LVS passed | g133-5 |
+| Static IR drop | 3% per rail | 0.38% (VDD) and 0.36% (VSS) at 94.3 mW on the workload run | g133-5 |
+| Stall paths | met at both corners, no exception | 548 endpoints, worst setup +1.155 ns (slow), worst hold +0.175 ns (fast), sign-off extraction | g133-route-18, `make grade-stall-paths` |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns | register spread 0.257 ns (slow) and 0.113 ns (fast); SRAM pins 0.391 to 0.460 ns early (0.421 ns on the mean); `axi_clk` within 0.038 ns | g133-route-18, `make grade-clock-report` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.0% lines, 97.0% branches; 28 of 30, 15 of 20 | g133-5 |
 
 The survivors are those of release 1.1 (`runs/mutants-2.rst`) less the step 0
 accumulator bit, which the bisection patch removed. The comparison of the
 routed netlist with the RTL proves 5,454 of 5,457 registers' next states and
 every output; the other three rest on 64 random runs of 20,000 cycles with no
-difference. The worst hold, +0.018 ns at the fast corner, is on the path from
-the knee unit's smoothed state register into the knee table SRAM's write
-data, as in release 1.0. The power is above the plan's estimate of about 87
+difference. The worst hold, +0.042 ns at the fast corner, is on the path from
+the knee unit's gain saturation register into the knee table SRAM's write
+data. The power is above the plan's estimate of about 87
 mW. The records are `runs/grade-1.rst` (the placements that judged each
 patch), `runs/grade-2.rst` (the release runs up to rebuild-7),
 `runs/grade-3.rst` (the clock ECO and the release run rebuild-9) and
 `runs/repair-2.rst` (the grade on the repaired RTL).
 
-![Routed layout of the grade, run g133-route-16](runs/grade-5.png)
+![Routed layout of the grade, run g133-route-18](runs/grade-6.png)
 
 `signoff/ijssel_hlr_133.toml` signs it off with the locked
 `signoff/ijssel_hlr_133.limits.toml`, the release 1.0 database as the
@@ -273,30 +287,34 @@ the routed database of each run at the typical corner on the workload run.
 | lp-route-4 | 1ca6b2e | and SRAM clock chains | 15.61 | 20.01 | 7.90 | 6.05 | 49.56 |
 | lp-route-6 | 9e2016c | the same, rebuilt from a clean checkout | 15.61 | 20.01 | 7.90 | 6.04 | 49.56 |
 | lp-route-8 (release run) | 08eeb07 | the same on the repaired RTL, and late SRAM clocks | 14.39 | 19.98 | 7.90 | 5.92 | 48.18 |
+| lp-route-10 (release run) | d5c8fb3 | the same with the antenna diodes at the SRAMs | 14.42 | 19.98 | 7.90 | 5.92 | 48.21 |
 
-![Routed layout of release 1.2, run lp-route-8](runs/lp-5.png)
+![Routed layout of release 1.2, run lp-route-10](runs/lp-6.png)
 
 The targets and the results are listed below. They come from the release
-run rebuild-11 (`runs/repair-1.rst`): its release 1.2 build lp-route-8, its
-sign-off lp-signoff-4 and its project checks.
+run rebuild-12 (`runs/antenna-1.rst`): its release 1.2 build lp-route-10,
+its sign-off lp-signoff-5 and its project checks. The `--release` run on
+lp-route-10 (release-6, `signoff run signoff/ijssel_hlr_lp.toml --release
+-j 4`) gave `SIGNOFF PASS ijssel_hlr_lp: 32 passed`; at the release bars
+it ran DRC without the kit's extra rules, which lp-signoff-5 ran.
 
 | Target | Release 1.2 | Measured | Source |
 |---|---|---|---|
-| Sign-off | `SIGNOFF PASS` on `ijssel_hlr_lp` | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | lp-signoff-4 |
-| Power on the workload run | at most 60 mW | 48.18 mW | lp-signoff-4 |
-| Core clock, setup at slow corner | 8.333 ns | +0.450 ns worst slack | lp-signoff-4 |
-| Hold at fast corner | met | +0.041 ns worst slack | lp-signoff-4 |
-| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | lp-signoff-4 |
-| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL, gate simulation 24 of 24, RTL against netlist passed (`equiv`, `rtl`), 4 of 4 faults caught | lp-signoff-4 |
-| Throughput, latency | 1 pixel per cycle, 22 cycles | 1.0, 22 | lp-signoff-4 |
-| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed against route-16 | lp-signoff-4 |
-| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS shapes, equal | rebuild-11, `make lp-supply-pins` |
-| Starting utilization | at most 56% | 53.04% | rebuild-11, `make lp-utilization` |
-| Cells, die area, layers, DRC, LVS | at most 60,000; at most 2,040,000 um2; Metal1 to Metal5; clean | 45,602 after synthesis; 2,034,719 um2; DRC (with the kit's extra rules) and LVS passed | lp-signoff-4 |
-| Static IR drop | 3% per rail | 0.39% (VDD), 0.34% (VSS) | lp-signoff-4 |
-| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.257 ns (slow) and 0.114 ns (fast); SRAM pins 0.435 to 0.531 ns early; `axi_clk` within 0.055 ns; clock-pin slew 105.0 ps at typical | rebuild-11, `make lp-clock-report` |
-| Stall paths | met at both corners, every clock gate enable included | 516 endpoints, worst setup +2.329 ns, worst hold +0.094 ns | rebuild-11, `make lp-stall-paths` |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.98% lines, 95.94% branches; 28 of 30, 15 of 20 | lp-signoff-4; survivors in `runs/mutants-3.rst` |
+| Sign-off | `SIGNOFF PASS` on `ijssel_hlr_lp` | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | lp-signoff-5 |
+| Power on the workload run | at most 60 mW | 48.21 mW | lp-signoff-5 |
+| Core clock, setup at slow corner | 8.333 ns | +0.447 ns worst slack | lp-signoff-5 |
+| Hold at fast corner | met | +0.067 ns worst slack | lp-signoff-5 |
+| Port budgets | 3.3, 3.8, 4.2, 4.6 and 7.5 ns against the mean clock arrival | met (sign-off `slack`, `clocks`) | lp-signoff-5 |
+| Function | release 1.1's, bit-exact, four planted faults caught | 16 of 16 bench items on RTL, gate simulation 24 of 24, RTL against netlist passed (`equiv`, `rtl`), 4 of 4 faults caught | lp-signoff-5 |
+| Throughput, latency | 1 pixel per cycle, 22 cycles | 1.0, 22 | lp-signoff-5 |
+| Top module, ports, outline, pins, pin order | identical to release 1.0 | `[frozen]` 4 of 4 items passed against route-18 | lp-signoff-5 |
+| Supply pins | TopMetal1 straps of release 1.0 | 47 VDD and 49 VSS shapes, equal | rebuild-12, `make lp-supply-pins` |
+| Starting utilization | at most 56% | 53.04% | rebuild-12, `make lp-utilization` |
+| Cells, die area, layers, DRC, LVS | at most 60,000; at most 2,040,000 um2; Metal1 to Metal5; clean | 45,602 after synthesis; 2,034,719 um2; DRC (with the kit's extra rules) and LVS passed | lp-signoff-5 |
+| Static IR drop | 3% per rail | 0.38% (VDD), 0.34% (VSS) | lp-signoff-5 |
+| Clock tree | registers within 0.3 ns, SRAM pins 0.3 to 0.6 ns early, `axi_clk` within 0.15 ns, clock-pin slew within 150 ps at typical | registers 0.267 ns (slow) and 0.113 ns (fast); SRAM pins 0.416 to 0.526 ns early; `axi_clk` within 0.052 ns; clock-pin slew 103.0 ps at typical | rebuild-12, `make lp-clock-report`; slew from lp-signoff-5 |
+| Stall paths | met at both corners, every clock gate enable included | 516 endpoints, worst setup +2.454 ns, worst hold +0.094 ns | rebuild-12, `make lp-stall-paths` |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 97.98% lines, 95.94% branches; 28 of 30, 15 of 20 | lp-signoff-5; survivors in `runs/mutants-3.rst` |
 
 `scripts/power_breakdown.py` writes the breakdown tables of a sign-off power
 run from its instance table, and `scripts/power_estimate.tcl` estimates the
