@@ -75,7 +75,8 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    route-18   d5c8fb3   finish (GDS) +0.414 (8) 0.000 (8) +0.050(8) 0          0 (2)     1.048
    signoff-15 d5c8fb3   sign-off     +0.414 (4) 0.000 (4) +0.050    0          0 (6)     1.196 (7)
    eco1-16    d5c8fb3   sign-off     +0.414 (4) 0.000 (4) +0.050    0          1 (15)    1.196 (7)
-   eco1-17    2a8fa31   stopped      not read   not read  not read  2 (15)     not read  not read
+   eco1-17    2a8fa31   stopped      not read   not read  not read  n/a        2 (15)    not read
+   eco1-18    ef9a149   stopped      not read   not read  not read  n/a        1 (15)    not read
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same
@@ -175,7 +176,8 @@ Note (15): sign-off of eco1-16: one Metal2 spacing fault between the
 ECO's rerouted ``_28524_`` and the held ``net14446``, in the routing check
 and as DRC rule M2.b; ``net14446`` joined ``eco/pass_done_w1c.released``
 for eco1-17, whose routing check found two Metal2 spacing faults between
-released and held nets (``antenna-1.rst``).
+released and held nets; with those held nets released too, eco1-18's
+routing check found one more (``antenna-1.rst``).
 
 Note (2): the detailed router's own count (DRT-0199). Neither sign-off DRC nor
 sign-off timing has been run on route-1 or route-2. The RTL of route-1 is
@@ -285,14 +287,14 @@ repair after routing; eco1-12 failed routing and LVS. ``route-16.png`` and
 path report. ``signoff.csv`` holds the figures of signoff-13 and
 lp-signoff-4, and those of rebuild-10 for releases 1.1 and 2.0.
 
-route-17 and route-18, signoff-14 and signoff-15, eco1-15 to eco1-17,
+route-17 and route-18, signoff-14 and signoff-15, eco1-15 to eco1-18,
 g133-route-17, g133-route-18 and g133-5, lp-route-9, lp-route-10 and
 lp-signoff-5 come from rebuild-12, which built the releases again with the
 antenna diodes at the SRAMs' edges (``antenna-1.rst``). signoff-14 failed
 DRC on route-17, and the sign-off runs of its first pass were stopped
 there; its second pass built route-18, eco1-16, g133-route-18 and
-lp-route-10 from the clock trees of the first, and eco1-17 is the ECO
-built again on route-18 after eco1-16 failed sign-off. release-6 is the
+lp-route-10 from the clock trees of the first, and eco1-17 and eco1-18
+are the ECO built again on route-18 after eco1-16 failed sign-off. release-6 is the
 ``--release`` run of release 1.2 on lp-route-10. ``route-18.png``,
 ``grade-6.png`` and ``lp-6.png`` are the pictures of the release databases
 of releases 1.0, 2.0 and 1.2, and ``antenna-1-stall-paths.txt`` an excerpt

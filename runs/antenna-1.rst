@@ -39,6 +39,8 @@ each step read the files of the commit named beside it.
    lp-route-10    d5c8fb3   release 1.2 from the clock tree of lp-route-9
    eco1-17        2a8fa31   the release 1.1 ECO on route-18 again, with
                             ``net14446`` released (section 5)
+   eco1-18        ef9a149   the same with ``_28041_`` and ``_28740_``
+                            released
    release-6      d5c8fb3   ``signoff run signoff/ijssel_hlr_lp.toml
                             --release -j 4`` on lp-route-10
    ============== ========= ===================================================
@@ -220,7 +222,7 @@ The release databases and their sign-off runs:
    Release      Database      Sign-off     Result                                       Setup      Hold
    ============ ============= ============ ============================================ ========== ==========
    1.0          route-18      signoff-15   ``SIGNOFF PASS ijssel_hlr: 29 passed``       +0.414 ns  +0.050 ns
-   1.1          eco1-17       eco1-17      not signed off (routing check)               not read   not read
+   1.1          eco1-18       eco1-18      not signed off (routing check)               not read   not read
    1.2          lp-route-10   lp-signoff-5 ``SIGNOFF PASS ijssel_hlr_lp: 31 passed``    +0.447 ns  +0.067 ns
    2.0 (7.5 ns) g133-route-18 g133-5       ``SIGNOFF PASS ijssel_hlr_133: 31 passed``   +0.244 ns  +0.042 ns
    ============ ============= ============ ============================================ ========== ==========
@@ -254,5 +256,16 @@ and was stopped before its DRC ended:
    FAIL  routing      5 of 6 items passed, 337 s
            fail rules/Metal_Spacing/Metal2: 2 in build/signoff/ijssel_hlr_eco1/routing/violations.txt: _28041_ and u_knee.ratio_held[14] at 712.320 691.925 um, _28740_ and knee_min[12] at 707.520 634.015 um
 
-Commit ef9a149 adds ``_28041_`` and ``_28740_`` to the list; its build
-(eco1-18) had not been signed off when this record was written.
+Commit ef9a149 adds ``_28041_`` and ``_28740_`` to the list. Its build,
+eco1-18, failed the routing check on one more fault, between the newly
+released ``_28740_`` and a held neighbour, and its sign-off was stopped
+there:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 524 s
+           fail rules/Metal_Spacing/Metal2: 2 in build/signoff/ijssel_hlr_eco1/routing/violations.txt: _28740_ and _28748_ at 726.720 620.945 um, _28740_ and _28748_ at 726.720 620.967 um
+
+Release 1.1 is therefore not signed off on route-18. The held-net list is
+made by hand from sign-off's findings, and each round has met new
+neighbours of the released nets.

@@ -34,15 +34,16 @@ second pass, the same command after the stage 5 and 6 results of the first
 had been removed, built every release again from its clock tree and ran
 the four sign-off runs and every project check. Release 1.1 (eco1-16)
 failed sign-off on one Metal2 spacing fault beside the ECO's wires; its
-ECO, views and sign-off were then run again by the same make targets with
-the held net released (eco1-17), which failed on two other spacing
+ECO, views and sign-off were then run again twice by the same make
+targets with the held nets that sign-off named released (eco1-17 and
+eco1-18), and each failed the routing check on other Metal2 spacing
 faults. The results are
 listed below.
 
 | Release | Database | Sign-off | Result | Setup | Hold |
 |---|---|---|---|---|---|
 | 1.0 | route-18 | signoff-15 | `SIGNOFF PASS ijssel_hlr: 29 passed` | +0.414 ns | +0.050 ns |
-| 1.1 | eco1-17 | eco1-17 | not signed off: 2 Metal2 spacing faults in the routing check | not read | not read |
+| 1.1 | eco1-18 | eco1-18 | not signed off: 1 Metal2 spacing fault (2 markers) in the routing check | not read | not read |
 | 1.2 (power) | lp-route-10 | lp-signoff-5 | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | +0.447 ns | +0.067 ns |
 | 2.0 (7.5 ns) | g133-route-18 | g133-5 | `SIGNOFF PASS ijssel_hlr_133: 31 passed` | +0.244 ns | +0.042 ns |
 
@@ -168,9 +169,12 @@ that sign-off found beside the ECO's wires, which are then routed again
 from the first pass. On route-18, eco1-16 failed sign-off on one Metal2
 spacing fault (routing check and DRC rule M2.b) and eco1-17, with that
 held net released, on two others in the routing check, between nets
-released for route-16 and held neighbours; those two neighbours are now
-in the list too, and their build (eco1-18) has not been signed off
-(`runs/antenna-1.rst`). Release 1.1 was signed off on route-16 (eco1-14).
+released for route-16 and held neighbours. With those two neighbours in
+the list as well, eco1-18 failed the routing check on one more Metal2
+spacing fault, between the newly released `_28740_` and the held
+`_28748_` (`runs/antenna-1.rst`). Each round releases the neighbours that
+sign-off names, and the router then meets new ones. Release 1.1 was
+signed off on route-16 (eco1-14), which has no antenna diodes.
 
 ## Release 2.0
 
