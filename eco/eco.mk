@@ -59,7 +59,7 @@ ECO_ROUTE = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco_route.tcl
 
 # Each routing pass holds every net but the touched ones and those that
 # earlier passes named, the held neighbours in their violations. A pass
-# that ends clean is the route.
+# that ends clean is the route. The first pass releases none.
 eco-database: eco-cone
 	@[ -s $(ECO_RELEASE)/6_final.odb ] || { echo "eco: $(ECO_RELEASE)/6_final.odb is missing"; exit 1; }
 	rm -rf $(ECO_RESULTS)/5_*.odb $(ECO_RESULTS)/5_*.sdc $(ECO_RESULTS)/6_* $(ECO_RESULTS)/eco \
@@ -67,7 +67,7 @@ eco-database: eco-cone
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/eco/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_START=$(ECO_RELEASE)/6_final.odb ECO_SDC=$(ECO_RELEASE)/6_final.sdc ECO_EDITS=$(ECO_BUILD)/cone.tcl
 	cp $(ECO_FLOW)/reports/eco.rpt $(ECO_FLOW)/reports/eco_edits.rpt
-	sed "/^#/d" $(basename $(ECO_PATCH)).released > $(ECO_BUILD)/released.txt
+	: > $(ECO_BUILD)/released.txt
 	for pass in 1 2 3 4; do \
 	  cp $(ECO_FLOW)/reports/eco_edits.rpt $(ECO_FLOW)/reports/eco.rpt; \
 	  $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_eco_route_$$pass ECO_ROUTE_ITERATIONS=8 \

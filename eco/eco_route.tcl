@@ -51,9 +51,48 @@ if {[info exists ::env(ECO_RELEASED)]} {
 # Held nets
 # ---------------------------------------------------------------
 
+# The wire path iterator below returns segments and vias only, not the
+# rectangles that the router adds to a wire (RECT, mostly minimum-area
+# patches on a via's landing). They are read from the DEF's NETS section
+# and held with their nets, so that the router keeps its spacing to them.
+set patches [dict create]
+set patch_count 0
+set rect_count 0
+set channel [open $results/eco/patched.def r]
+set in_nets 0
+set name ""
+while {[gets $channel line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> net_name]} {
+    set name $net_name
+  }
+  if {[string first RECT $line] < 0} {
+    continue
+  }
+  incr rect_count
+  if {[regexp {(?:NEW|\+ ROUTED) (\S+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+         $line -> layer x y dx1 dy1 dx2 dy2]} {
+    dict lappend patches $name [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                                  [expr {$x + $dx2}] [expr {$y + $dy2}]]
+    incr patch_count
+  }
+}
+close $channel
+if {$patch_count != $rect_count} {
+  error "eco: [expr {$rect_count - $patch_count}] of $rect_count RECT lines in the DEF did not parse"
+}
+
 set path [odb::dbWirePath]
 set piece [odb::dbWirePathShape]
+set tech [ord::get_db_tech]
 set held 0
+set held_patches 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL"} {
@@ -78,6 +117,13 @@ foreach net [$block getNets] {
       }
     }
   }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+      incr held_patches
+    }
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
@@ -97,7 +143,7 @@ detailed_route {*}$route_args
 write_def $results/eco/routed.def
 
 set channel [open $report_folder/eco.rpt a]
-puts $channel "nets held as fixed shapes $held"
+puts $channel "nets held as fixed shapes $held, with $held_patches of the DEF's $patch_count wire rectangles"
 puts $channel "held nets released beside the touched pins [llength $released]: $released"
 foreach name [lsort [dict keys $routed]] {
   puts $channel "rerouted $name"
