@@ -77,6 +77,7 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    eco1-16    d5c8fb3   sign-off     +0.414 (4) 0.000 (4) +0.050    0          1 (15)    1.196 (7)
    eco1-17    2a8fa31   stopped      not read   not read  not read  n/a        2 (15)    not read
    eco1-18    ef9a149   stopped      not read   not read  not read  n/a        1 (15)    not read
+   eco1-19    f7d4583   sign-off     +0.414 (4) 0.000 (4) +0.050    0          0 (6)     1.196 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same
@@ -298,8 +299,10 @@ are the ECO built again on route-18 after eco1-16 failed sign-off. release-6 is 
 ``--release`` run of release 1.2 on lp-route-10. ``route-18.png``,
 ``grade-6.png`` and ``lp-6.png`` are the pictures of the release databases
 of releases 1.0, 2.0 and 1.2, and ``antenna-1-stall-paths.txt`` an excerpt
-of release 1.0's stall path report. ``signoff.csv`` holds the figures of
-signoff-15, g133-5 and lp-signoff-5, and those of eco1-14 for release 1.1.
+of release 1.0's stall path report. eco1-19 is the ECO built again on
+route-18 in rebuild-12's clone with the ECO files of f7d4583, which hold
+the held nets' wire rectangles (``eco1-19.rst``). ``signoff.csv`` holds the
+figures of signoff-15, eco1-19, g133-5 and lp-signoff-5.
 
 ``release-1.0-odb.sha256`` and ``release-2.0-odb.sha256`` hold the SHA-256
 of the ``6_final.odb`` of route-18, built at 8 threads, and of

@@ -45,20 +45,20 @@ ijssel_hlr_eco1,bench_frames_end_ns,515875
 ijssel_hlr_eco1,bench_frames_start_ns,120618
 ijssel_hlr_eco1,bench_latency_cycles,22
 ijssel_hlr_eco1,bench_pixels_per_cycle,1
-ijssel_hlr_eco1,cell_area_um2,758818
+ijssel_hlr_eco1,cell_area_um2,768143
 ijssel_hlr_eco1,core_area_um2,1.9864e+06
 ijssel_hlr_eco1,die_area_um2,2.03472e+06
 ijssel_hlr_eco1,excepted_endpoints,10
 ijssel_hlr_eco1,exceptions,10
-ijssel_hlr_eco1,hold_slack_ns,0.058331
+ijssel_hlr_eco1,hold_slack_ns,0.050256
 ijssel_hlr_eco1,latency_margin_cycles,6
 ijssel_hlr_eco1,max_delays_ns,24.999
 ijssel_hlr_eco1,period_ns,8.333
-ijssel_hlr_eco1,power_mw,78.6961
-ijssel_hlr_eco1,setup_slack_ns,0.387818
+ijssel_hlr_eco1,power_mw,79.0357
+ijssel_hlr_eco1,setup_slack_ns,0.414293
 ijssel_hlr_eco1,synth_cells,45583
 ijssel_hlr_eco1,timed_endpoints,26038
-ijssel_hlr_eco1,wire_length_um,2.26409e+06
+ijssel_hlr_eco1,wire_length_um,2.2686e+06
 ijssel_hlr_lp,bench_bisection_steps,6
 ijssel_hlr_lp,bench_cycles,61971
 ijssel_hlr_lp,bench_frames_end_ns,515875

@@ -23,7 +23,7 @@ All four releases are built with an antenna diode beside each SRAM input
 and beside each gate that an SRAM output drives (the specification's section
 10.6), on the RTL of commit c0eb1bf, which carries two repairs
 (`runs/repair-1.rst`): release 1.0, its ECO release 1.1, release 1.2 for
-power and release 2.0, the 7.5 ns grade. Releases 1.0, 1.2 and 2.0 are **signed off**; release 1.1 is not (below).
+power and release 2.0, the 7.5 ns grade. All four are **signed off**.
 
 The release run rebuild-12 (`runs/antenna-1.rst`) is `make signoff
 HLR_RUN=rebuild-12 SIGNOFF_ARGS=--record FLOW_CORES=8 GRADE_CORES=7
@@ -32,28 +32,25 @@ checkout at dd44446; the clone was pulled forward while they ran, to
 d5c8fb3, whose changes the stages up to the clock tree do not read. The
 second pass, the same command after the stage 5 and 6 results of the first
 had been removed, built every release again from its clock tree and ran
-the four sign-off runs and every project check. Release 1.1 (eco1-16)
-failed sign-off on one Metal2 spacing fault beside the ECO's wires; its
-ECO, views and sign-off were then run again twice by the same make
-targets with the held nets that sign-off named released (eco1-17 and
-eco1-18), and each failed the routing check on other Metal2 spacing
-faults. The results are
-listed below.
+the four sign-off runs and every project check. Release 1.1 was then
+built again on route-18 as eco1-19 (`runs/eco1-19.rst`), by the same make
+targets and sign-off command at commit f7d4583, whose ECO routing holds
+every other net with its wire rectangles. The results are listed below.
 
 | Release | Database | Sign-off | Result | Setup | Hold |
 |---|---|---|---|---|---|
 | 1.0 | route-18 | signoff-15 | `SIGNOFF PASS ijssel_hlr: 29 passed` | +0.414 ns | +0.050 ns |
-| 1.1 | eco1-18 | eco1-18 | not signed off: 1 Metal2 spacing fault (2 markers) in the routing check | not read | not read |
+| 1.1 | eco1-19 | eco1-19 | `SIGNOFF PASS ijssel_hlr_eco1: 31 passed` | +0.414 ns | +0.050 ns |
 | 1.2 (power) | lp-route-10 | lp-signoff-5 | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | +0.447 ns | +0.067 ns |
 | 2.0 (7.5 ns) | g133-route-18 | g133-5 | `SIGNOFF PASS ijssel_hlr_133: 31 passed` | +0.244 ns | +0.042 ns |
 
 Every project check of `make signoff` passed on the four databases (33
 steps on releases 1.0, 1.1 and 1.2, 11 on release 2.0), those on bad inputs
-by seeing their check fail; those of release 1.1 ran on eco1-16.
+by seeing their check fail; those of release 1.1 ran on eco1-19.
 The steps that failed in rebuild-12 are listed in `runs/antenna-1.rst`.
 The kit's antenna deck, made stricter so that a driver or diode
 counts only from the metal that joins it, was run by hand on the GDS of
-each release: it found no fault on route-18, eco1-16, g133-route-18 and
+each release: it found no fault on route-18, eco1-19, g133-route-18 and
 lp-route-10, and 612 on route-17's GDS with every diode taken out
 (`runs/antenna-1.rst`). Sign-off does not
 run that deck, and no project check does.
@@ -149,8 +146,7 @@ model, flow and constraints stay those of release 1.0, so `make gds` still
 builds release 1.0. `make eco` applies `eco/pass_done_w1c.patch` to a copy in
 `build/eco1/src`, synthesizes it, copies the changed cones into the release
 database (4 cells added, 2 removed, none moved), routes the changed nets with every other net held,
-releasing the held neighbours listed in `eco/pass_done_w1c.released` and
-those that block the new wires, and writes GDS and
+releasing the held neighbours that block the new wires, and writes GDS and
 the corner reports. `signoff/ijssel_hlr_eco1.toml` signs it off against the
 patched netlist and RTL, with the release database as its `[frozen]` start,
 goals on the ECO's figures and four planted faults that the bench must
@@ -161,20 +157,14 @@ catch. `make eco-handoff` writes its views to `build/handoff-eco1`.
 The picture shows the ECO of run eco1-5 on an earlier release database; the
 ECO on route-18 copies the same four cells and removes two gates.
 
-Release 1.1 on route-18 is **not signed off**. Its ECO adds 4 cells and
-removes 2, as on route-16. The router holds spacing to fixed shapes less
-strictly than sign-off, as found on the first release database
-(`runs/eco1-1.rst`), so `eco/pass_done_w1c.released` names the held nets
-that sign-off found beside the ECO's wires, which are then routed again
-from the first pass. On route-18, eco1-16 failed sign-off on one Metal2
-spacing fault (routing check and DRC rule M2.b) and eco1-17, with that
-held net released, on two others in the routing check, between nets
-released for route-16 and held neighbours. With those two neighbours in
-the list as well, eco1-18 failed the routing check on one more Metal2
-spacing fault, between the newly released `_28740_` and the held
-`_28748_` (`runs/antenna-1.rst`). Each round releases the neighbours that
-sign-off names, and the router then meets new ones. Release 1.1 was
-signed off on route-16 (eco1-14), which has no antenna diodes.
+Release 1.1 on route-18 is eco1-19, signed off by `SIGNOFF PASS
+ijssel_hlr_eco1: 31 passed` with +0.414 ns of setup, +0.050 ns of hold and
+79.04 mW, the figures of release 1.0 on route-18 (`runs/eco1-19.rst`). Its
+ECO adds 4 cells and removes 2. The routing step holds each other net as
+fixed shapes, the rectangles of its wire (minimum-area patches) included;
+its first pass ended with 5 violations beside held neighbours, and its
+second, with the 3 neighbours that the router named routed again, with
+none.
 
 ## Release 2.0
 
