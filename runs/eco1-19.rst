@@ -126,3 +126,10 @@ All five release 1.1 checks of ``scripts/signoff.sh`` passed on eco1-19:
 
 The checks' runs on bad inputs are those of release 1.0 and were not
 repeated for eco1-19.
+
+7. Picture
+==========
+
+``eco1-19.png`` (``make eco-picture``) shows the area from (530, 600) to
+(770, 735) um: the four new cells in red and the wires routed again by
+layer (Metal2 blue, Metal3 green, Metal4 orange, Metal5 violet).

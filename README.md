@@ -152,10 +152,11 @@ patched netlist and RTL, with the release database as its `[frozen]` start,
 goals on the ECO's figures and four planted faults that the bench must
 catch. `make eco-handoff` writes its views to `build/handoff-eco1`.
 
-![Cells and wires of the ECO, run eco1-5](runs/eco1-5.png)
+![Cells and wires of the ECO, run eco1-19](runs/eco1-19.png)
 
-The picture shows the ECO of run eco1-5 on an earlier release database; the
-ECO on route-18 copies the same four cells and removes two gates.
+The picture (`make eco-picture`, eco1-19) shows the area from (530, 600) to
+(770, 735) um: the four new cells in red and the wires routed again by
+layer (Metal2 blue, Metal3 green, Metal4 orange, Metal5 violet).
 
 Release 1.1 on route-18 is eco1-19, signed off by `SIGNOFF PASS
 ijssel_hlr_eco1: 31 passed` with +0.414 ns of setup, +0.050 ns of hold and
