@@ -78,6 +78,9 @@ synthesized cell area including the seven SRAMs (0.428 mm2).
    eco1-17    2a8fa31   stopped      not read   not read  not read  n/a        2 (15)    not read
    eco1-18    ef9a149   stopped      not read   not read  not read  n/a        1 (15)    not read
    eco1-19    f7d4583   sign-off     +0.414 (4) 0.000 (4) +0.050    0          0 (6)     1.196 (7)
+   route-19   f7d4583   finish (GDS) +0.414 (8) 0.000 (8) +0.050(8) 0          0 (2)     1.048
+   signoff-16 f7d4583   sign-off     +0.414 (4) 0.000 (4) +0.050    0          0 (6)     1.196 (7)
+   eco1-20    f7d4583   sign-off     +0.414 (4) 0.000 (4) +0.050    0          0 (6)     1.196 (7)
    ========== ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 2.0, the 7.5 ns grade, are listed below in the same
@@ -118,6 +121,8 @@ were made in the work tree with the grade patches named in their record
    g133-route-17 03fd38e   finish (GDS) +0.307 (8) 0.000 (8) +0.044(8) 0          0 (2)     1.077
    g133-route-18 d5c8fb3   finish (GDS) +0.244 (8) 0.000 (8) +0.042(8) 0          0 (2)     1.077
    g133-5        d5c8fb3   sign-off     +0.244 (4) 0.000 (4) +0.042    0          0 (6)     1.243 (7)
+   g133-route-19 f7d4583   finish (GDS) +0.244 (8) 0.000 (8) +0.042(8) 0          0 (2)     1.077
+   g133-6        f7d4583   sign-off     +0.244 (4) 0.000 (4) +0.042    0          0 (6)     1.243 (7)
    ============= ========= ============ ========== ========= ========= ========== ========= ============
 
 The runs of release 1.2 are listed below in the same form, at 8.333 ns,
@@ -145,6 +150,8 @@ global route of lp-route-3, as their records say.
    lp-route-9    03fd38e   finish (GDS) +0.407 (8) 0.000 (8) +0.062(8) 0          0 (2)     not read
    lp-route-10   d5c8fb3   finish (GDS) +0.447 (8) 0.000 (8) +0.067(8) 0          0 (2)     48.21 (10)
    lp-signoff-5  d5c8fb3   sign-off     +0.447 (4) 0.000 (4) +0.067    0          0 (6)     48.21
+   lp-route-11   f7d4583   finish (GDS) +0.447 (8) 0.000 (8) +0.067(8) 0          0 (2)     48.21 (10)
+   lp-signoff-6  f7d4583   sign-off     +0.447 (4) 0.000 (4) +0.067    0          0 (6)     48.21
    ============= ========= ============ ========== ========= ========= ========== ========= ==========
 
 Note (10): sign-off's power check on the routed database, with the groups
@@ -303,6 +310,13 @@ of release 1.0's stall path report. eco1-19 is the ECO built again on
 route-18 in rebuild-12's clone with the ECO files of f7d4583, which hold
 the held nets' wire rectangles (``eco1-19.rst``). ``signoff.csv`` holds the
 figures of signoff-15, eco1-19, g133-5 and lp-signoff-5.
+
+route-19, signoff-16, eco1-20, g133-route-19, g133-6, lp-route-11 and
+lp-signoff-6 come from rebuild-13, ``make signoff`` on a clean clone of
+f7d4583 with an empty build folder (``rebuild-13.rst``). Its four
+databases are those of route-18, eco1-19, g133-route-18 and lp-route-10
+byte for byte, and its four sign-off runs wrote the same figures to
+``signoff.csv``.
 
 ``release-1.0-odb.sha256`` and ``release-2.0-odb.sha256`` hold the SHA-256
 of the ``6_final.odb`` of route-18, built at 8 threads, and of

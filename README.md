@@ -25,17 +25,17 @@ and beside each gate that an SRAM output drives (the specification's section
 (`runs/repair-1.rst`): release 1.0, its ECO release 1.1, release 1.2 for
 power and release 2.0, the 7.5 ns grade. All four are **signed off**.
 
-The release run rebuild-12 (`runs/antenna-1.rst`) is `make signoff
-HLR_RUN=rebuild-12 SIGNOFF_ARGS=--record FLOW_CORES=8 GRADE_CORES=7
-LP_CORES=8` in a clean clone. Its first pass built the three flows from the
-checkout at dd44446; the clone was pulled forward while they ran, to
-d5c8fb3, whose changes the stages up to the clock tree do not read. The
-second pass, the same command after the stage 5 and 6 results of the first
-had been removed, built every release again from its clock tree and ran
-the four sign-off runs and every project check. Release 1.1 was then
-built again on route-18 as eco1-19 (`runs/eco1-19.rst`), by the same make
-targets and sign-off command at commit f7d4583, whose ECO routing holds
-every other net with its wire rectangles. The results are listed below.
+The databases below were first built by the release run rebuild-12
+(`runs/antenna-1.rst`, in two passes, the second from the clock trees of
+the first) and, for release 1.1, by eco1-19 (`runs/eco1-19.rst`), whose ECO
+routing holds every other net with its wire rectangles. The release run
+rebuild-13 (`runs/rebuild-13.rst`), `make signoff HLR_RUN=rebuild-13
+SIGNOFF_ARGS=--record FLOW_CORES=8 GRADE_CORES=7 LP_CORES=8` on a clean
+clone of f7d4583 with an empty build folder, built all four again byte for
+byte (SHA-256 of each `6_final.odb`) in 2 hours 55 minutes. Its sign-off
+runs signoff-16, eco1-20, lp-signoff-6 and g133-6 gave the results and
+figures below, as did those named in the table, and all 59 steps of its
+summary passed.
 
 | Release | Database | Sign-off | Result | Setup | Hold |
 |---|---|---|---|---|---|
@@ -44,25 +44,21 @@ every other net with its wire rectangles. The results are listed below.
 | 1.2 (power) | lp-route-10 | lp-signoff-5 | `SIGNOFF PASS ijssel_hlr_lp: 31 passed` | +0.447 ns | +0.067 ns |
 | 2.0 (7.5 ns) | g133-route-18 | g133-5 | `SIGNOFF PASS ijssel_hlr_133: 31 passed` | +0.244 ns | +0.042 ns |
 
-Every project check of `make signoff` passed on the four databases (33
-steps on releases 1.0, 1.1 and 1.2, 11 on release 2.0), those on bad inputs
-by seeing their check fail; those of release 1.1 ran on eco1-19.
-The steps that failed in rebuild-12 are listed in `runs/antenna-1.rst`.
-The kit's antenna deck, made stricter so that a driver or diode
-counts only from the metal that joins it, was run by hand on the GDS of
-each release: it found no fault on route-18, eco1-19, g133-route-18 and
-lp-route-10, and 612 on route-17's GDS with every diode taken out
-(`runs/antenna-1.rst`). Sign-off does not
-run that deck, and no project check does.
+Every project check of `make signoff` passed on the four databases in
+rebuild-13 (33 steps on releases 1.0, 1.1 and 1.2, 11 on release 2.0),
+those on bad inputs by seeing their check fail. The kit's antenna deck,
+made stricter so that a driver or diode counts only from the metal that
+joins it, was run by hand on the GDS of each release: it found no fault on
+route-18, eco1-19, g133-route-18 and lp-route-10, and 612 on route-17's GDS
+with every diode taken out (`runs/antenna-1.rst`, `runs/eco1-19.rst`).
+rebuild-13's GDS files differ from those only in their time stamps. Sign-off
+does not run that deck, and no project check does.
 
-`runs/release-1.0-odb.sha256` and `runs/release-2.0-odb.sha256` now record
-route-18 and g133-route-18, built at 8 and 7 threads. Their steps in
-rebuild-12 (`release_db`, `grade_db`) failed, since the files then held the
-databases of rebuild-11, which have no diodes. `make signoff` has not been
-run from an empty build folder at the commit that carries this README:
-rebuild-12's second pass took the first pass's clock tree databases. The
-`--release` run of release 1.2 on lp-route-10 (release-6) gave `SIGNOFF
-PASS ijssel_hlr_lp: 32 passed`; the other releases had none.
+`runs/release-1.0-odb.sha256` and `runs/release-2.0-odb.sha256` record
+route-18 and g133-route-18, built at 8 and 7 threads; rebuild-13's
+`release_db` and `grade_db` steps passed against them. The `--release` run
+of release 1.2 on lp-route-10 (release-6) gave `SIGNOFF PASS ijssel_hlr_lp:
+32 passed`; no `--release` run was made on the other releases.
 
 Listed as weaknesses: the delay chains that the clock ECO after routing
 adds to the tree of release 1.2, which the plan wanted few of; the small
@@ -342,7 +338,7 @@ run of the same commit took 1,446 s.
 | `make cases` | Regenerates `tests/cases/` from `model/make_cases.py` |
 | `make global_place` | Synthesis, floorplan, scan replacement, power grid, pins and global placement |
 | `make gds` | The whole flow to GDS, with the timing ECO after detailed routing and the final timing of both modes at the sign-off corners (`make corners`) |
-| `make signoff` | Release 1.0 from the checkout to GDS (its `6_final.odb` checked against `runs/release-1.0-odb.sha256`), the release 1.1 ECO on it, the 7.5 ns grade in its copy beside them (its `6_final.odb` checked against `runs/release-2.0-odb.sha256`), release 1.2 in its copy once the release flow has ended, the hand-off views of all four, the four sign-off runs and every project check on the four databases with its bad input; summary in `build/signoff/summary.txt` (`FLOW_CORES` 8, `GRADE_CORES` 7 and `LP_CORES` 8; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); 3 hours 6 minutes on a 15-core, 47 GB machine in rebuild-10 |
+| `make signoff` | Release 1.0 from the checkout to GDS (its `6_final.odb` checked against `runs/release-1.0-odb.sha256`), the release 1.1 ECO on it, the 7.5 ns grade in its copy beside them (its `6_final.odb` checked against `runs/release-2.0-odb.sha256`), release 1.2 in its copy once the release flow has ended, the hand-off views of all four, the four sign-off runs and every project check on the four databases with its bad input; summary in `build/signoff/summary.txt` (`FLOW_CORES` 8, `GRADE_CORES` 7 and `LP_CORES` 8; `HLR_RUN` names the run, `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`); 2 hours 55 minutes on a 15-core, 47 GB machine in rebuild-13 |
 | `make grade-gds`, `make grade-handoff` | Release 2.0: the copy in `build/g133/src` and its flow to GDS, and its views in `build/g133/handoff`; `make grade-place` stops after global placement, and `make grade-*` runs each project check in the copy |
 | `make lp-gds`, `make lp-handoff` | Release 1.2: the copy in `build/lp/src` and its flow to GDS, and its views in `build/lp/handoff`; `make lp-place` stops after global placement, and `make lp-*` runs each project check in the copy |
 | `make handoff` | GDS, abstract LEF, netlist, Liberty at slow, typical and fast, SPEF at maximum, nominal and minimum RC and SDC by mode into `build/handoff`, each checked and loaded once as an integrator would |
