@@ -64,9 +64,10 @@ items on each of those four, was not run again on rebuild-13's GDS.
    SIGNOFF PASS ijssel_hlr_lp: 31 passed; not applicable: rebuilt, levels, record
 
 The sign-off runs are signoff-16, eco1-20, g133-6 and lp-signoff-6. With
-``--record`` they wrote to ``signoff.csv`` the figures that it already
-held (signoff-15, eco1-19, g133-5 and lp-signoff-5); git showed no other
-change to it. ``--release`` was not run.
+``--record`` they wrote to the clone's ``signoff.csv`` the figures of
+signoff-15, eco1-19, g133-5 and lp-signoff-5: at f7d4583 that file held
+eco1-14's figures for release 1.1, and git showed those rows, and no
+other, changed to eco1-19's. ``--release`` was not run.
 
 4. Project checks
 =================
